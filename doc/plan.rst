@@ -1,0 +1,416 @@
+ciampino-ctt specification
+==========================
+
+The completion timeout tracker follows every non-posted read that the SmartNIC endpoint sends to its four PCIe Gen5 x4 hosts. For each host it hands out 10-bit tags, keeps one record per tag, matches the completions that come back against those records, passes a context per completion to the DMA write path, and retires each tag exactly once, by its last completion or by a timeout. The block is four identical host-channel partitions (ctt_chan) in a row under a top (ctt_top) that holds the per-function timeout table, the event log and the AXI4-Lite registers. It is built in ASAP7 and runs at 850 MHz.
+
+What the ports and registers do is in doc/interface.rst. This page gives the structure behind them, the clocks, the memories, the floorplan and the budgets. The review of this plan is in doc/design_review.rst.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - contents
+     - SRAMs
+   * - ctt_chan
+     - one host: clock control, free list, tag state, allocator, two record banks, completion matcher, timing wheel, event queue
+     - 2 x fakeram_256x64, 1 x fakeregfile_128x64
+   * - ctt_top
+     - u_chan0 to u_chan3 (all R0), clock and reset control, function table, event log, AXI4-Lite registers
+     - 4 x fakeram7_256x32, 1 x fakeram_256x64
+
+ctt_chan is hardened once and placed four times. The requirements planned 512 tags per partition and about 24,000 cells, with 256 to 768 tags accepted. We use 256 tags (TAGS in ctt_chan), because each record bank keeps a copy of every record (see Record banks), and the 256-entry banks then hold 256 tags. The cell counts of the trial synthesis and the corrected planned sizes are recorded in runs/ and in the Size section below.
+
+Clocks
+------
+
+All clocks come from the one pin clk_root and are synchronous. Every derived clock is made by an integrated clock gate (ICG) on clk_root, so the divided clocks are gated copies of clk_root, not flip-flop outputs. Their rising edges are clk_root rising edges, every domain has the same gate-then-tree structure, and skew between domains comes from tree balance alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - made by
+     - used for
+   * - clk_root
+     - 850 MHz
+     - block pin
+     - phase counters, gate enables, reset pipelines, phase outputs
+   * - clk_core
+     - 850 MHz
+     - ICG in ctt_clock_ctrl, enable run_core
+     - header register, matcher, record banks, free list, tag state
+   * - clk_half
+     - 425 MHz
+     - ICG in ctt_clock_ctrl, enable phase and run_half; in the top an ICG with the phase only
+     - tag requests, lookups, wheel writes, event queue; in the top the AXI slave, function table, event log
+   * - clk_qtr
+     - 212.5 MHz
+     - ICG in ctt_clock_ctrl, enable phase only
+     - tick counter, wheel scan
+
+In the SDC each derived clock is a generated clock on its ICG's output pin with clk_root as master: -edges {1 2 5} for clk_half and -edges {1 2 9} for clk_qtr, so both are high for one clk_root high phase (588 ps). The periods are 1176, 2352 and 4704 ps. No exception is planned between these clocks. A path from clk_core to clk_half gets one clk_root period, as does one from clk_half to clk_core.
+
+Every ctt_clock_ctrl and the top's clock control hold a 2-bit phase counter on clk_root. The counter counts every clk_root cycle. The clk_half gate is enabled in the cycles where counter bit 0 is 1, and the clk_qtr gate where the counter is 3. Only the block reset clears the counter. The block reset reaches all five counters through the same number of clk_root registers, so they leave reset in the same cycle and every clk_half and clk_qtr edge in the block coincides. A host reset never touches a counter. A clk_root flop copies counter bit 0 to hN_treq_phase in each partition and to half_phase in the top, so every clk_half interface has its phase at the block boundary.
+
+clk_qtr runs whenever the block is out of reset, so ticks keep counting. clk_core and the partition's clk_half stop when the partition is idle. run_core is the OR of cpl_valid taken straight from the port (a header that arrives while the gate is closed opens it in time to be captured), a registered wake term, a reset in progress, and a registered busy term with an 8-cycle hold-off. run_half is the OR of the registered wake term, lookups in flight, pending record or wheel writes, queued events and a reset in progress. The wake term is treq_valid or a scanner request, registered on clk_root. treq_ready is high only while both gates are open and the partition is out of reset, so no raw treq_valid path reaches a gate. The busy term covers every unit that still has work, so a gate never closes on a half-finished operation.
+
+In shift mode test_mode drives the test enable (SE) of every ICG, so all clocks become clk_root at 200 MHz with dividers and gates bypassed. The scan-insertion script also ties SE of every clock gate that synthesis infers to test_mode.
+
+Clock tree targets
+~~~~~~~~~~~~~~~~~~
+
+The requirements cap insertion from the block pin at SS at 595 ps for clk_core and 715 ps for the divided clocks. Both can't be targets, since 715 - 595 is more than the 100 ps allowed between clocks at crossing flops. So every leaf of every clock, in the top and in all four partitions, aims at one latency of 450 ps at SS. The skew limits (80 ps per domain in a partition, 100 ps across the block and between clocks at crossing flops) are judged on arrivals with the 5% derate applied early and late. The derate alone adds about 0.1 x 450 = 45 ps between registers whose paths part near the root, so the nominal spread is held to +/- 25 ps.
+
+The clock pin is at the middle of the north edge. A balanced trunk along the top strip feeds the clk_root pin at the middle of each partition's north edge and the top's own gate, with about 150 ps of insertion. Inside a partition the three ICGs sit together by its clock pin, and their subtrees aim at 300 ps from the partition pin. After the tree is built, delay buffers at the shorter subtree roots balance the three subtrees. The project's own scripts measure insertion and skew on flat timing.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - source
+     - scope
+   * - rst_n
+     - block pin, asynchronous
+     - everything, phase counters, lookup credits and lookup epochs included; synchronized in ctt_top on clk_root
+   * - hN_rst_n
+     - host pin, asynchronous
+     - partition N's clk_core, clk_half and clk_qtr logic; synchronized in the partition
+
+Flip-flops use synchronous reset, since ASAP7 scan flops have no asynchronous reset. The top synchronizes rst_n with two flops and sends blk_rst to each partition through one register on each side. A reset is held for at least 8 clk_root cycles. During the block reset the phase counters are held at zero and every gate is forced open, so every register sees the reset at clk_root rate. During a host reset the run terms are forced on and the phases still apply. A reset ends on a clk_qtr edge, so the three domains of a partition leave reset together. No reset covers one clock domain alone.
+
+A host reset clears all of the partition's tags, the free list, the record bank pipelines, the wheel scanner, the tick counter and the event queue. It leaves the lookup credit count and the lookup epoch alone, since both count against state in the top, which the host reset does not reach (see Function lookup).
+
+Tags and records
+----------------
+
+Each partition has TAGS = 256 tags. The tag on the PCIe link is 0x100 + index. Per tag the partition keeps, in flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - state
+     - 2
+     - free, pending, outstanding, quarantined
+   * - generation
+     - 2
+     - advances at each hand-out
+   * - slot
+     - 4
+     - wheel slot, the low 4 bits of the deadline
+   * - copy
+     - 1
+     - which record bank holds the current record
+   * - untimed
+     - 1
+     - the function's code was 1111: never expires
+
+The record, 64 bits in each record bank, holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [10:0]
+     - requester function
+   * - [19:11]
+     - DMA queue
+   * - [32:20]
+     - request length in bytes
+   * - [45:33]
+     - remaining bytes
+   * - [62:46]
+     - deadline [20:4] (the slot flops hold [3:0])
+   * - [63]
+     - untimed, a copy of the flop, for debug reads of the bank
+
+State, generation, slot and the untimed bit live in flops, so a host reset clears every tag in one cycle, idle is seen at once, and the scanner can tell a live wheel bit from a stale one without a bank read.
+
+A tag moves free, pending (handed out, lookup in flight), outstanding (record written, wheel bit set), then back to free on its last completion. On expiry it goes outstanding to quarantined, with an expiry event, and its deadline moves on by QUARANTINE whole wheel rotations (16 ticks each), so its wheel bit stays where it is. The scanner frees it when that deadline passes. The free list is a FIFO of tag indices in flops, reset to 0 to 255, with a pop for the allocator and two return ports: the matcher's retire and the scanner's release.
+
+Record banks
+~~~~~~~~~~~~
+
+Each partition has two fakeram_256x64 banks, A and B, and each keeps a row for every tag. The copy flop of a tag names the bank whose row is current. A read always goes to the current copy. A write always goes to the bank that is not being read in that cycle, and sets the copy flop to that bank. So in every core cycle one read and one write can proceed, whatever the tags, and a run of completions to tags of one bank no longer starves allocations (case 1 of the second review).
+
+Every record access goes through one pipeline in grant order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - core cycle
+     - completion
+   * - 0
+     - header register at the port
+   * - 1
+     - tag decode, copy flop read, read grant, SRAM address and control registered into the macro
+   * - 2
+     - SRAM read (218 ps typical), data registered
+   * - 3
+     - state read, byte-count update with same-tag forwarding, new state written
+   * - 4
+     - context and event assembly, write-back queued
+   * - 5
+     - context output register drives ctx_valid and ctx_data
+
+The context leaves 6 clk_core edges after the header's launch edge, inside the 7-cycle limit. No stage can be added, so long paths are fixed in the RTL.
+
+Reads are granted one per core cycle: a completion read always wins, so the context latency never varies, and an expiry check takes any cycle that no completion needs. Writes are granted one per core cycle, in this order: a completion's write-back, an allocation, an expiry's record update. Write-backs wait in a four-entry write queue, which the allocator and the scanner see as busy when it holds more than one entry. The update stage takes a same-tag record from the later stages and from the write queue (forwarding), and reads the state flops in the same cycle in which it writes them. So grant order is the order in which races resolve, which is what "bank order" means in the requirements.
+
+Headers are at least two core cycles apart, so a partition needs one completion read per two core cycles, at most one write-back per two core cycles, and one allocation write per clk_half cycle. That is two writes in two core cycles, which the one write per core cycle covers at full rate with expiry checks on the spare read cycles. A header in the cycle after another breaks the input contract and is dropped and reported.
+
+Byte-count update
+~~~~~~~~~~~~~~~~~
+
+The payload of a completion is min(Byte Count, Length x 4 - Lower Address[1:0]). The header terms (payload, Byte Count, last) are computed in cycles 1 and 2 from the header register alone. Cycle 3 has only the record's remaining bytes (from the SRAM register or a forwarded update), one 13-bit compare with Byte Count, the state decision, and the new remaining bytes, which are Byte Count - payload and so are also prepared in cycle 2.
+
+Timing wheel
+~~~~~~~~~~~~
+
+The wheel RAM (fakeregfile_128x64, write on clk_half, read on clk_qtr) holds 64 tags per row and 4 rows per slot, so 16 slots use rows 0 to 63 and rows 64 to 127 stay idle. Row {slot, index[7:6]} holds the bit of tag index in column index[5:0].
+
+A tick is TICK_DIVIDER + 1 clk_qtr cycles. At each tick the scanner reads the 4 rows of slot tick[3:0] on the read port. For each row it keeps the bits of tags that are outstanding or quarantined in this slot and not untimed, using the state and slot flops, and sends a check for each kept bit to the record pipeline. A check reads the record and compares the deadline {record deadline, slot} with the tick count modulo 2^21: the deadline has passed when (tick - deadline) mod 2^21 < 2^20. An outstanding tag whose deadline has passed is expired (event, quarantine, record update). A quarantined one is released to the free list. Bits of tags that are neither live in this slot nor pending are queued as clears.
+
+Inserts and clears share the write port as masked writes. Inserts go first, and clears take only cycles that no insert needs, since one port can't take an insert and a clear for every tag at full rate. Correctness never depends on a clear. The arbiter decides each clear from the state and slot flops in the cycle it writes: a bit is cleared only if its tag is free, or outstanding or quarantined in another slot, and a pending tag's bit is never cleared. So a clear can't remove the bit of a tag that was handed out again.
+
+A read and a write of one row in one cycle return the old row. That order is free, because an insert always lands at least one tick ahead of the current tick and a clear only removes bits that the scanner ignores.
+
+Deadlines
+~~~~~~~~~
+
+The tick count is 21 bits, and timeouts are 20 bits, so a deadline is never more than half the count's range ahead. With the reset tick of 25 us, 2^20 - 1 ticks are 26 s, which covers every PCIe Completion Timeout range (code 1110 needs 17 s to 64 s), and code 0001 (50 us to 100 us) gets 3 ticks. This answers case 3 of the second review. A function with code 1111 gets no wheel insert and its tag is untimed, so it never expires (case 4).
+
+Function lookup
+~~~~~~~~~~~~~~~
+
+The allocator sends one lookup per hand-out: fn_req_tag = {epoch[1:0], index[7:0]} and fn_req_func. The top answers on fn_rsp_* with the same tag, the timeout in ticks and the untimed flag. The partition drops an answer whose epoch is not its current epoch or whose tag is not pending. The epoch counts host resets, so an answer to a lookup from before a host reset can't be taken for a new tag of the same index (DR-6).
+
+Lookups are flow controlled by credits. The top has a four-entry buffer for each partition and sends an fn_credit pulse each time it takes a lookup from that buffer into its replica. After the block reset the partitions have no credit. The top first clears the function table and then sends each partition four credits. The allocator hands out a tag only with a credit in hand. An AXI write to the table takes one cycle of every replica, and an AXI read one cycle of replica 0, and the lookups wait in the buffers meanwhile. No lookup is ever lost, which answers case 2 of the second review. The credit loop is three clk_half cycles, so four credits keep one lookup per clk_half cycle going.
+
+Event queue
+~~~~~~~~~~~
+
+Each partition has an 8-entry event queue on clk_half towards the top. Events of the matcher can't wait, so the matcher drops one when the queue is full and pulses sts_lost. An expiry waits instead: the scanner holds a check while the queue has fewer than two free entries, so no expiry is lost.
+
+Partition ports
+---------------
+
+The south ports carry the block's names without the hN_ prefix (cpl_valid, cpl_hdr, ctx_valid, ctx_data, treq_valid, treq_desc, treq_ready, treq_tag, treq_phase) and host_rst_n for hN_rst_n. The north ports are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - clk_root
+     - in
+     - 1
+     -
+     - from the top's trunk
+   * - blk_rst
+     - in
+     - 1
+     - clk_root
+     - block reset, active high
+   * - fn_req_valid, fn_req_tag, fn_req_func
+     - out
+     - 1, 10, 11
+     - clk_half
+     - lookup
+   * - fn_credit
+     - in
+     - 1
+     - clk_half
+     - one lookup credit returned
+   * - fn_rsp_valid, fn_rsp_tag, fn_rsp_timeout, fn_rsp_untimed
+     - in
+     - 1, 10, 20, 1
+     - clk_half
+     - lookup answer
+   * - ev_valid, ev_data
+     - out
+     - 1, 62
+     - clk_half
+     - event, without the host field
+   * - ev_ready
+     - in
+     - 1
+     - clk_half
+     - the top takes the event
+   * - cfg_tick_divider, cfg_quarantine
+     - in
+     - 16, 8
+     - clk_half
+     - from the registers
+   * - sts_idle, sts_lost
+     - out
+     - 1, 1
+     - clk_half
+     - to the registers
+   * - test_mode, scan_en, scan_in, scan_out
+     - in, in, in, out
+     - 1, 1, 2, 2
+     - clk_root in shift
+     - test
+
+Every signal between a partition and the top is registered on both sides, so each hop is one register-to-register path.
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - job
+   * - ctt_top_clock
+     - clk_root
+     - rst_n synchronizer, block reset pipeline, phase counter, half_phase, top clk_half ICG
+   * - ctt_regs
+     - clk_half
+     - AXI4-Lite slave, configuration, status, event counters, the 15 timeouts
+   * - ctt_function_table
+     - clk_half
+     - four replicas of the 2,048 codes, one per partition, lookup buffers and credits, clearing after reset
+   * - ctt_event_log
+     - clk_half
+     - merges the four event queues round robin, adds the host number, and keeps a 256-entry log in SRAM towards evt_*
+
+Each function's timeout is the 4-bit PCIe Completion Timeout Value code. Eight codes fill a 32-bit word, so one 256x32 bank holds all 2,048 functions, and the four banks are replicas, one per partition. Each partition then gets one lookup per clk_half cycle with no arbitration. The code selects one of 15 programmable timeouts of 20 bits in ctt_regs, and code 1111 marks the function untimed.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - use
+     - clocks
+   * - 8 (2 per partition)
+     - fakeram_256x64
+     - tag records, one copy in each bank
+     - clk_core
+   * - 4 (1 per partition)
+     - fakeregfile_128x64
+     - timing wheel
+     - write clk_half, read clk_qtr
+   * - 4
+     - fakeram7_256x32
+     - function codes, one replica per partition
+     - clk_half
+   * - 1
+     - fakeram_256x64
+     - event log
+     - clk_half
+
+fakeregfile_128x64 is the kit's two-clock register file with a per-bit write mask (8.36 x 33.6 um). Its shipped Verilog has the wrong ports, so the project writes its behavioural model (rtl/fakeregfile_128x64.sv, used only in simulation). The kit's SRAM views are typical only, so sign-off derates them by 10%, and figures that rest on SRAM timing are estimates. None of these macros has a GDS, so each is a black box at DRC and LVS.
+
+Port budgets
+------------
+
+The block's budgets are the requirements' and stand in the locked limits. The partition's budgets are derived from them. The top spends at most 80 ps on the host ports (a buffer and a short wire from the south strip to the partition pin above it), so the partition gets the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition port
+     - clock
+     - block budget
+     - partition budget
+   * - cpl_valid, cpl_hdr
+     - clk_core
+     - 530 ps in
+     - 610 ps in, leaving 531 ps to the header register after 35 ps uncertainty
+   * - ctx_valid, ctx_data
+     - clk_core
+     - 470 ps out
+     - 550 ps out
+   * - treq_*
+     - clk_half
+     - 940 ps each way
+     - 1,020 ps each way
+   * - north clk_half ports
+     - clk_half
+     - registered in the top
+     - 1,352 ps each way, leaving 1,000 ps inside the partition
+   * - blk_rst
+     - clk_root
+     - registered in the top
+     - 600 ps in
+
+Both sides of a north hop are registers, so a hop has 2352 - 71 ps for the partition's part, the wire of up to about 300 um and the top's part. In shift every port has 2.0 ns each way (40% of 5 ns).
+
+Floorplan
+---------
+
+::
+
+               north edge: clk_root, rst_n, s_axi_*, evt_*, half_phase, test ports
+    +----------------------------------------------------------------------+
+    | top strip: clock trunk, top logic                                    |
+    |   [tab0]            [tab1]     [log]     [tab2]            [tab3]    |
+    +-------------+---+-------------+---+-------------+---+----------------+
+    | u_chan0     |10 | u_chan1     |   | u_chan2     |   | u_chan3        |
+    | [wheel]     |um |             |   |             |   |                |
+    | [bank A] .. [bank B]          |   |             |   |                |
+    +-------------+---+-------------+---+-------------+---+----------------+
+    | south strip: buffers for the host ports                              |
+    +----------------------------------------------------------------------+
+               south edge: h0_* | h1_* | h2_* | h3_*
+
+The die is near 2.5:1 with the partitions in a row. Utilization is cells, taps and macros over the core, measured on the floorplan after the scan swap, and starts at 52% in the partitions. Channels between partitions are 10 um, have no rows and hold only top wiring. In ctt_chan, record bank A sits at the south-west corner (MY, pins facing east) and bank B at the south-east corner (R0, pins facing west), next to the matcher and the host pins between them. The wheel RAM sits at the north-west above bank A with its pins facing east, near the allocator and scanner. The free list and tag state sit in the lower middle by the treq pins, and the event queue and lookup registers by the north pins. In the top, replica N sits right above partition N, and the log sits at the middle by the AXI and event pins.
+
+ctt_chan routes signals and supply on M1 to M5, with its supply pins on M5 straps. ctt_top routes on M1 to M7 and runs its M6 and M7 grid over the partitions, joining their M5 pins. The top is fed where the chip grid's M8 straps, at a 40 um pitch, cross its M7 straps. The 3% IR budget is split 1% to each partition and 2% to the top, since their drops add.
+
+Modes and test
+--------------
+
+func runs at 850 MHz. In shift, clk_root runs at 200 MHz with test_mode and scan_en at 1. ASAP7's scan flop SDFHx1 has only QN and no reset, so our own odb script swaps flops after the floorplan and stitches chains by location after global placement. Each partition has two chains and the top two, ten at the block pins. A chain stays within one clock subtree or crosses it through a lockup latch (DLLx1), and no chain ends on a synchronizer's first stage. A block reset follows shift, since the phase counters hold scan data.
+
+Budgets and risks
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+   * - matcher update stage
+     - one clk_core cycle, 1176 - 35 ps, for clock-to-Q, a 13-bit compare, the forwarding mux, the state decision and setup, at SS with 5% OCV
+   * - header capture
+     - 1176 - 530 - 35 = 611 ps for the top buffer, the partition buffer and setup
+   * - wake path cpl_valid to core ICG
+     - about 290 ps after the ICG's own delay, enable setup and derate, against about 225 ps of route and logic
+   * - partition to top hop
+     - 2352 - 71 ps for up to about 300 um
+   * - record bank cycles
+     - one read and one write per core cycle; at full rate one completion read and two writes per two core cycles
+   * - wheel writes
+     - 1 insert per clk_half cycle at most; clears use what is left
+   * - idle standard-cell power
+     - at most 15% of full load; only clk_root to the gates, the clk_qtr logic and the top's clk_half tree toggle
+   * - IR drop
+     - 1% partition, 2% top, at the requirements' macro powers
+
+The known risks are the one-cycle byte-count update with forwarding, the clk_half lookups between gates about 170 um apart, and the root gates under the insertion cap. To these we add the balance of three subtrees in each partition against derated skew limits.
+
+Size
+----
+
+The flops that scale with TAGS are 10 per tag in the tag state and 8 per tag in the free list, 4,608 at 256 tags. Trial synthesis sets the real cell counts, which are recorded here and in runs/ once they are known.

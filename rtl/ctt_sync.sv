@@ -1,0 +1,15 @@
+// Two-flop synchronizer for an asynchronous input
+module ctt_sync (
+  input  logic clk,
+  input  logic async_in,
+  output logic sync_out
+);
+
+  logic first_stage;
+
+  always_ff @(posedge clk) begin
+    first_stage <= async_in;
+    sync_out <= first_stage;
+  end
+
+endmodule
