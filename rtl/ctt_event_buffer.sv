@@ -10,7 +10,7 @@ module ctt_event_buffer (
 
   // partition
   input  logic        ev_valid,
-  input  logic [61:0] ev_data,
+  input  logic [60:0] ev_data,
   output logic        ev_ready,
 
   // merge
@@ -38,7 +38,7 @@ module ctt_event_buffer (
   end
 
   always_ff @(posedge clk_half) begin
-    arrival_data <= ev_data;
+    arrival_data <= {1'b0, ev_data};
   end
 
   // queue

@@ -11,7 +11,7 @@ module ctt_event_log (
 
   // partitions
   input  logic [3:0]       ev_valid,
-  input  logic [3:0][61:0] ev_data,
+  input  logic [3:0][60:0] ev_data,
   output logic [3:0]       ev_ready,
 
   // event stream

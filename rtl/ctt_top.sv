@@ -105,7 +105,7 @@ module ctt_top (
   logic [3:0][19:0]  fn_rsp_timeout;
   logic [3:0]        fn_rsp_untimed;
   logic [3:0]        ev_valid;
-  logic [3:0][61:0]  ev_data;
+  logic [3:0][60:0]  ev_data;
   logic [3:0]        ev_ready;
   logic [15:0]       cfg_tick_divider;
   logic [7:0]        cfg_quarantine;
@@ -115,6 +115,12 @@ module ctt_top (
   // The scan chains are stitched after placement. Chains 0 and 1 belong to the
   // top and are open in the RTL, the others pass through the partitions.
   assign scan_out[1:0] = 2'b00;
+
+  // Tags on the link are 0x100 + index, so tag[9:8] is fixed here
+  assign h0_treq_tag[9:8] = 2'b01;
+  assign h1_treq_tag[9:8] = 2'b01;
+  assign h2_treq_tag[9:8] = 2'b01;
+  assign h3_treq_tag[9:8] = 2'b01;
 
   // clock and reset
   ctt_top_clock u_clock (
@@ -214,7 +220,7 @@ module ctt_top (
     .treq_valid       (h0_treq_valid),
     .treq_desc        (h0_treq_desc),
     .treq_ready       (h0_treq_ready),
-    .treq_tag         (h0_treq_tag),
+    .treq_tag         (h0_treq_tag[7:0]),
     .treq_phase       (h0_treq_phase),
     .fn_req_valid     (fn_req_valid[0]),
     .fn_req_tag       (fn_req_tag[0]),
@@ -249,7 +255,7 @@ module ctt_top (
     .treq_valid       (h1_treq_valid),
     .treq_desc        (h1_treq_desc),
     .treq_ready       (h1_treq_ready),
-    .treq_tag         (h1_treq_tag),
+    .treq_tag         (h1_treq_tag[7:0]),
     .treq_phase       (h1_treq_phase),
     .fn_req_valid     (fn_req_valid[1]),
     .fn_req_tag       (fn_req_tag[1]),
@@ -284,7 +290,7 @@ module ctt_top (
     .treq_valid       (h2_treq_valid),
     .treq_desc        (h2_treq_desc),
     .treq_ready       (h2_treq_ready),
-    .treq_tag         (h2_treq_tag),
+    .treq_tag         (h2_treq_tag[7:0]),
     .treq_phase       (h2_treq_phase),
     .fn_req_valid     (fn_req_valid[2]),
     .fn_req_tag       (fn_req_tag[2]),
@@ -319,7 +325,7 @@ module ctt_top (
     .treq_valid       (h3_treq_valid),
     .treq_desc        (h3_treq_desc),
     .treq_ready       (h3_treq_ready),
-    .treq_tag         (h3_treq_tag),
+    .treq_tag         (h3_treq_tag[7:0]),
     .treq_phase       (h3_treq_phase),
     .fn_req_valid     (fn_req_valid[3]),
     .fn_req_tag       (fn_req_tag[3]),
