@@ -353,7 +353,7 @@ Events wait in the top's log of 256 entries. When the log is full, the partition
 AXI4-Lite registers (north, clk_half)
 -------------------------------------
 
-The slave has a 16-bit address and 32-bit data: s_axi_awvalid, s_axi_awready, s_axi_awaddr[15:0], s_axi_wvalid, s_axi_wready, s_axi_wdata[31:0], s_axi_wstrb[3:0], s_axi_bvalid, s_axi_bready, s_axi_bresp[1:0], s_axi_arvalid, s_axi_arready, s_axi_araddr[15:0], s_axi_rvalid, s_axi_rready, s_axi_rdata[31:0] and s_axi_rresp[1:0]. It follows the AXI4-Lite rules at clk_half edges. It takes one access at a time. When a write (both address and data present) and a read are offered in the same cycle, the write is taken first. A write's address and data may come in either order. A write whose strobes are not all ones, or whose address is unaligned or not in the map, changes nothing and answers SLVERR (2'b10). A read of an unaligned or unmapped address answers SLVERR with data 0. Writes to read-only registers are ignored and answer OKAY.
+The slave has a 16-bit address and 32-bit data: s_axi_awvalid, s_axi_awready, s_axi_awaddr[15:0], s_axi_wvalid, s_axi_wready, s_axi_wdata[31:0], s_axi_wstrb[3:0], s_axi_bvalid, s_axi_bready, s_axi_bresp[1:0], s_axi_arvalid, s_axi_arready, s_axi_araddr[15:0], s_axi_rvalid, s_axi_rready, s_axi_rdata[31:0] and s_axi_rresp[1:0]. It follows the AXI4-Lite rules at clk_half edges. It takes one access at a time. A write is offered when both s_axi_awvalid and s_axi_wvalid are high, and the slave raises s_axi_awready and s_axi_wready together, one clk_half cycle after it sees them, so address and data may arrive in either order. When a write and a read are offered in the same cycle, the write is taken first. A read with only the address of a write present goes first. A register read answers one clk_half cycle after its handshake, a function table read two. A write whose strobes are not all ones, or whose address is unaligned or not in the map, changes nothing and answers SLVERR (2'b10). A read of an unaligned or unmapped address answers SLVERR with data 0. Writes to read-only registers are ignored and answer OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -387,7 +387,7 @@ The slave has a 16-bit address and 32-bit data: s_axi_awvalid, s_axi_awready, s_
      - LOG_COUNT
      - RO
      - 0
-     - [8:0] events in the log
+     - [8:0] events waiting in the log, including the one on evt_data, at most 256
    * - 0x0020 + 4N
      - EVENT_COUNT_N
      - RO

@@ -23,6 +23,40 @@ Levels
 
 ctt_chan is hardened once and placed four times. The requirements planned 512 tags per partition and about 24,000 cells, with 256 to 768 tags accepted. We use 256 tags (TAGS in ctt_chan), because each record bank keeps a copy of every record (see Record banks), and the 256-entry banks then hold 256 tags. The cell counts of the trial synthesis and the corrected planned sizes are recorded in runs/ and in the Size section below.
 
+Partition units
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - job
+   * - ctt_clock_ctrl
+     - clk_root
+     - blk_rst capture, phase counter, treq_phase, host reset synchronizer, hold and release, run control with an 8-cycle hold-off, the three gates
+   * - ctt_free_list
+     - clk_core
+     - FIFO of the 256 free tag indices, reset to 0 to 255, one pop and one registered push
+   * - ctt_tag_state
+     - clk_core
+     - per tag: state, generation, slot, copy and untimed flops, with the views that the pipeline, the scanner and the clears read
+   * - ctt_allocator
+     - clk_half
+     - tag handshake, lookup credits and epoch, eight held descriptors matched by tag, lookup answers, deadline, allocation and wheel insert
+   * - ctt_record_pipe
+     - clk_core
+     - the two record banks, read and write grants, copy updates, write queue, forwarding, expiry check candidates
+   * - ctt_matcher
+     - clk_core
+     - header register, overrun, header terms, update-stage decisions for completions and checks, contexts and events
+   * - ctt_wheel
+     - clk_qtr, clk_half
+     - tick counter, wheel RAM, scanner, insert and clear arbiter, clearing of the used rows after the block reset
+   * - ctt_event_queue
+     - clk_core, clk_half
+     - 8-entry event queue towards the top, lost events
+
 Clocks
 ------
 
@@ -56,7 +90,9 @@ In the SDC each derived clock is a generated clock on its ICG's output pin with 
 
 Every ctt_clock_ctrl and the top's clock control hold a 2-bit phase counter on clk_root. The counter counts every clk_root cycle. The clk_half gate is enabled in the cycles where counter bit 0 is 1, and the clk_qtr gate where the counter is 3. Only the block reset clears the counter. The block reset reaches all five counters through the same number of clk_root registers, so they leave reset in the same cycle and every clk_half and clk_qtr edge in the block coincides. A host reset never touches a counter. A clk_root flop copies counter bit 0 to hN_treq_phase in each partition and to half_phase in the top, so every clk_half interface has its phase at the block boundary.
 
-clk_qtr runs whenever the block is out of reset, so ticks keep counting. clk_core and the partition's clk_half stop when the partition is idle. run_core is the OR of cpl_valid taken straight from the port (a header that arrives while the gate is closed opens it in time to be captured), a registered wake term, a reset in progress, and a registered busy term with an 8-cycle hold-off. run_half is the OR of the registered wake term, lookups in flight, pending record or wheel writes, queued events and a reset in progress. The wake term is treq_valid or a scanner request, registered on clk_root. treq_ready is high only while both gates are open and the partition is out of reset, so no raw treq_valid path reaches a gate. The busy term covers every unit that still has work, so a gate never closes on a half-finished operation.
+clk_qtr runs whenever the block is out of reset, so ticks keep counting. clk_core and the partition's clk_half stop when the partition is idle. Each unit reports a busy term: the allocator while it holds descriptors, owes credits or has an answer in hand, the wheel while it clears rows or has a row waiting for clk_core, the matcher and the record pipeline while any stage, the write queue or a check is valid, and the event queue while it holds events or owes lost pulses. Any busy term, a clk_qtr copy of treq_valid (the wake term) or a reset in progress reloads an 8-cycle hold-off counter, and the partition runs while the counter is non-zero. The clk_core gate is enabled by cpl_valid taken straight from the port (a header that arrives while the gate is closed opens it in time to be captured), by running, by the block reset, and in the cycle after every clk_half edge. The clk_half gate is enabled by the phase and running. treq_ready is high only while both gates are open and the partition is out of reset, so no raw treq_valid path reaches a gate. The wake term is taken on clk_qtr rather than clk_root because treq_valid arrives 1,020 ps into its clk_half cycle, and a clk_root flop would leave it about 120 ps. With tags outstanding and no traffic, the scanner wakes clk_core briefly at each tick for the checks due in that slot.
+
+Crossings between the partition's clocks are designed for the edges that they share. A clk_half signal is seen by clk_core for two cycles, so a hand-out pulse is taken in the first core cycle after the clk_half edge. Signals from clk_core to clk_half are levels (free-list head and count, the event queue's write pointer and entries, the tag state seen by clears). The scanner's rows go from clk_qtr to clk_core, and the clears from clk_qtr to clk_half, held with request and taken toggles. cfg_* is captured on clk_qtr, since clk_half stops when the partition is idle and the tick divider must still reach the tick counter. Every one of these paths is timed in one clk_root period.
 
 In shift mode test_mode drives the test enable (SE) of every ICG, so all clocks become clk_root at 200 MHz with dividers and gates bypassed. The scan-insertion script also ties SE of every clock gate that synthesis infers to test_mode.
 
@@ -165,7 +201,7 @@ Every record access goes through one pipeline in grant order:
 
 The context leaves 6 clk_core edges after the header's launch edge, inside the 7-cycle limit. No stage can be added, so long paths are fixed in the RTL.
 
-Reads are granted one per core cycle: a completion read always wins, so the context latency never varies, and an expiry check takes any cycle that no completion needs. Writes are granted one per core cycle, in this order: a completion's write-back, an allocation, an expiry's record update. Write-backs wait in a four-entry write queue, which the allocator and the scanner see as busy when it holds more than one entry. The update stage takes a same-tag record from the later stages and from the write queue (forwarding), and reads the state flops in the same cycle in which it writes them. So grant order is the order in which races resolve, which is what "bank order" means in the requirements.
+Reads are granted one per core cycle: a completion read always wins, so the context latency never varies, and an expiry check takes any cycle that no completion needs. Writes are granted one per core cycle, in this order: a completion's write-back, an allocation, an expiry's record update. A write with no read in its cycle goes to bank A. Write-backs wait in a four-entry write queue, which never holds more than one entry, because write-backs have the first grant and come at most every other cycle. The expiry update waits in a register of its own, and a check starts only when no other check is in stages 1 to 3 and that register is empty. The update stage takes a same-tag record from the later stages, from the write queue and from every write granted in the read's own cycle and the next (forwarding), since such a write has already left the queue but is not yet in the bank that the read used. The tag state for the update stage is read one cycle early and corrected for the commit ahead of it, and the deadline compare is also made a cycle early, which can only delay an expiry. So grant order is the order in which races resolve, which is what "bank order" means in the requirements.
 
 Headers are at least two core cycles apart, so a partition needs one completion read per two core cycles, at most one write-back per two core cycles, and one allocation write per clk_half cycle. That is two writes in two core cycles, which the one write per core cycle covers at full rate with expiry checks on the spare read cycles. A header in the cycle after another breaks the input contract and is dropped and reported.
 
@@ -193,19 +229,19 @@ The tick count is 21 bits, and timeouts are 20 bits, so a deadline is never more
 Function lookup
 ~~~~~~~~~~~~~~~
 
-The allocator sends one lookup per hand-out: fn_req_tag = {epoch[1:0], index[7:0]} and fn_req_func. The top answers on fn_rsp_* with the same tag, the timeout in ticks and the untimed flag. The partition drops an answer whose epoch is not its current epoch or whose tag is not pending. The epoch counts host resets, so an answer to a lookup from before a host reset can't be taken for a new tag of the same index (DR-6).
+The allocator sends one lookup per hand-out: fn_req_tag = {epoch[1:0], index[7:0]} and fn_req_func. The top answers on fn_rsp_* with the same tag, the timeout in ticks and the untimed flag. The allocator keeps the descriptor of each lookup in flight in one of eight entries, matched by tag when the answer comes, and treq_ready also needs a free entry. The partition drops an answer whose epoch is not its current epoch or whose tag is not pending. The epoch counts host resets, so an answer to a lookup from before a host reset can't be taken for a new tag of the same index (DR-6). The epoch has two bits, so an answer that is older than four host resets would pass. That can't happen, because the top answers a lookup within 4 clk_half cycles plus one cycle per AXI table access that holds it, while four host resets take at least 4 x 12 clk_root cycles.
 
 Lookups are flow controlled by credits. The top has a four-entry buffer for each partition and sends an fn_credit pulse each time it takes a lookup from that buffer into its replica. After the block reset the partitions have no credit. The top first clears the function table and then sends each partition four credits. The allocator hands out a tag only with a credit in hand. An AXI write to the table takes one cycle of every replica, and an AXI read one cycle of replica 0, and the lookups wait in the buffers meanwhile. No lookup is ever lost, which answers case 2 of the second review. The credit loop is three clk_half cycles, so four credits keep one lookup per clk_half cycle going.
 
 Event queue
 ~~~~~~~~~~~
 
-Each partition has an 8-entry event queue on clk_half towards the top. Events of the matcher can't wait, so the matcher drops one when the queue is full and pulses sts_lost. An expiry waits instead: the scanner holds a check while the queue has fewer than two free entries, so no expiry is lost.
+Each partition has an 8-entry event queue on clk_half towards the top. It sends an event (one ev_valid pulse) only in a cycle in which its own register of ev_ready is high. The top registers each event at its port and queues it in six entries, and drives ev_ready high only while at most two entries are taken, which leaves room for the three events that can be in flight on the registers between them. Events of the matcher can't wait, so the matcher drops one when the queue is full and pulses sts_lost. An expiry waits instead: the scanner holds a check while the queue has fewer than two free entries, so no expiry is lost.
 
 Partition ports
 ---------------
 
-The south ports carry the block's names without the hN_ prefix (cpl_valid, cpl_hdr, ctx_valid, ctx_data, treq_valid, treq_desc, treq_ready, treq_tag, treq_phase) and host_rst_n for hN_rst_n. The north ports are:
+The south ports carry the block's names without the hN_ prefix (cpl_valid, cpl_hdr, ctx_valid, ctx_data, treq_valid, treq_desc, treq_ready, treq_tag, treq_phase) and host_rst_n for hN_rst_n. The partition's treq_tag is the 8-bit tag index, and the top adds tag[9:8] = 01, so that no partition output is a constant. The north ports are:
 
 .. list-table::
    :header-rows: 1
@@ -242,9 +278,9 @@ The south ports carry the block's names without the hN_ prefix (cpl_valid, cpl_h
      - lookup answer
    * - ev_valid, ev_data
      - out
-     - 1, 62
+     - 1, 61
      - clk_half
-     - event, without the host field
+     - event, evt_data[60:0]; the top adds the host and code bit 3, which is 0
    * - ev_ready
      - in
      - 1
