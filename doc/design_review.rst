@@ -80,7 +80,7 @@ Second round
      - test=one_parity, ctt_pipeline model
    * - 2. AXI writes to the function table hold lookups, and without flow control a lookup is lost and its tag stays pending for good.
      - high
-     - Lookups use credits: four per partition and a four-entry buffer in the top for each. AXI table reads of replica 0 hold lookups the same way.
+     - Lookups use credits: seven per partition and an eight-entry buffer in the top for each. AXI table reads of replica 0 hold lookups the same way.
      - test=workload (AXI table traffic during lookups), test=axi
    * - 3. One tick length with 15-bit timeouts can't cover both 50 us and 64 s.
      - high

@@ -168,7 +168,7 @@ The record, 64 bits in each record bank, holds:
    * - [62:46]
      - deadline [20:4] (the slot flops hold [3:0])
    * - [63]
-     - untimed, a copy of the flop, for debug reads of the bank
+     - spare, written 0
 
 State, generation, slot and the untimed bit live in flops, so a host reset clears every tag in one cycle, idle is seen at once, and the scanner can tell a live wheel bit from a stale one without a bank read.
 
@@ -231,7 +231,7 @@ Function lookup
 
 The allocator sends one lookup per hand-out: fn_req_tag = {epoch[1:0], index[7:0]} and fn_req_func. The top answers on fn_rsp_* with the same tag, the timeout in ticks and the untimed flag. The allocator keeps the descriptor of each lookup in flight in one of eight entries, matched by tag when the answer comes, and treq_ready also needs a free entry. The partition drops an answer whose epoch is not its current epoch or whose tag is not pending. The epoch counts host resets, so an answer to a lookup from before a host reset can't be taken for a new tag of the same index (DR-6). The epoch has two bits, so an answer that is older than four host resets would pass. That can't happen, because the top answers a lookup within 4 clk_half cycles plus one cycle per AXI table access that holds it, while four host resets take at least 4 x 12 clk_root cycles.
 
-Lookups are flow controlled by credits. The top has a four-entry buffer for each partition and sends an fn_credit pulse each time it takes a lookup from that buffer into its replica. After the block reset the partitions have no credit. The top first clears the function table and then sends each partition four credits. The allocator hands out a tag only with a credit in hand. An AXI write to the table takes one cycle of every replica, and an AXI read one cycle of replica 0, and the lookups wait in the buffers meanwhile. No lookup is ever lost, which answers case 2 of the second review. The credit loop is three clk_half cycles, so four credits keep one lookup per clk_half cycle going.
+Lookups are flow controlled by credits. The top has an eight-entry buffer for each partition and sends an fn_credit pulse each time it takes a lookup from that buffer into its replica. After the block reset the partitions have no credit. The top first clears the function table and then sends each partition seven credits. The allocator hands out a tag only with a credit in hand. An AXI write to the table takes one cycle of every replica, and an AXI read one cycle of replica 0, and the lookups wait in the buffers meanwhile. No lookup is ever lost, which answers case 2 of the second review. A credit comes back five clk_half cycles after it was spent (the partition's request register, the top's request register, the credit register, the partition's credit register and its treq_ready register), so seven credits keep one lookup per clk_half cycle going, with two cycles to spare for lookups held by the AXI slave. The first trial used four credits and handed out only 0.81 tags per clk_half cycle.
 
 Event queue
 ~~~~~~~~~~~

@@ -5,7 +5,7 @@
 // that clk_core writes, together with the wheel insert for its deadline.
 module ctt_allocator #(
   parameter int TAGS = 256,
-  parameter int CREDITS = 4,
+  parameter int CREDITS = 7,
   parameter int ENTRIES = 8
 ) (
   input  logic        clk,
@@ -201,7 +201,7 @@ module ctt_allocator #(
     end
     if (answer) begin
       alloc_index <= rsp_tag_q[7:0];
-      alloc_record <= {rsp_untimed_q, deadline[20:4], entry_length[hit_entry], entry_length[hit_entry],
+      alloc_record <= {1'b0, deadline[20:4], entry_length[hit_entry], entry_length[hit_entry],
                        entry_queue[hit_entry], entry_func[hit_entry]};
       alloc_slot <= deadline[3:0];
       alloc_untimed <= rsp_untimed_q;

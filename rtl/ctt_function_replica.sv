@@ -1,6 +1,6 @@
 // One partition's replica of the function table and its lookup port.
 // Lookups from the partition are registered, then go to the SRAM at once or
-// wait in a four-entry buffer while the registers or the clearing hold the
+// wait in an eight-entry buffer while the registers or the clearing hold the
 // SRAM. Each lookup that enters the SRAM returns a credit, and its answer is
 // registered one cycle later: the code of the function picks its timeout.
 module ctt_function_replica (
@@ -27,7 +27,7 @@ module ctt_function_replica (
   output logic              fn_rsp_untimed
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 8;
 
   logic                    request_valid;
   logic [9:0]              request_tag;
@@ -35,9 +35,9 @@ module ctt_function_replica (
 
   logic [9:0]              queue_tag [DEPTH];
   logic [10:0]             queue_func [DEPTH];
-  logic [1:0]              queue_head;
-  logic [1:0]              queue_tail;
-  logic [2:0]              queue_count;
+  logic [2:0]              queue_head;
+  logic [2:0]              queue_tail;
+  logic [3:0]              queue_count;
   logic                    queue_empty;
   logic                    push;
   logic                    pop;
@@ -69,7 +69,7 @@ module ctt_function_replica (
   end
 
   // lookup buffer, bypassed when empty
-  assign queue_empty = queue_count == 3'd0;
+  assign queue_empty = queue_count == 4'd0;
   assign issue = (request_valid || !queue_empty) && !hold;
   assign push = request_valid && !(issue && queue_empty);
   assign pop = issue && !queue_empty;
@@ -78,17 +78,17 @@ module ctt_function_replica (
 
   always_ff @(posedge clk_half) begin
     if (half_reset) begin
-      queue_head <= 2'd0;
-      queue_tail <= 2'd0;
-      queue_count <= 3'd0;
+      queue_head <= 3'd0;
+      queue_tail <= 3'd0;
+      queue_count <= 4'd0;
     end else begin
       if (push) begin
-        queue_tail <= queue_tail + 2'd1;
+        queue_tail <= queue_tail + 3'd1;
       end
       if (pop) begin
-        queue_head <= queue_head + 2'd1;
+        queue_head <= queue_head + 3'd1;
       end
-      queue_count <= queue_count + {2'd0, push} - {2'd0, pop};
+      queue_count <= queue_count + {3'd0, push} - {3'd0, pop};
     end
   end
 
@@ -109,11 +109,13 @@ module ctt_function_replica (
     .read_data  (read_data)
   );
 
-  // Credits: four after the clearing, then one per lookup issued. A returned
-  // credit goes out at once and an initial one waits for a free cycle.
+  // Credits: seven after the clearing, then one per lookup issued. A returned
+  // credit goes out at once and an initial one waits for a free cycle. The
+  // credit loop through both sides' registers is five clk_half cycles, so
+  // seven keep one lookup per cycle going across two held cycles.
   always_ff @(posedge clk_half) begin
     if (half_reset) begin
-      credits_owed <= 3'd4;
+      credits_owed <= 3'd7;
       fn_credit <= 1'b0;
     end else begin
       fn_credit <= table_ready && (issue || credits_owed != 3'd0);
