@@ -155,7 +155,7 @@ Completion headers (south, clk_core)
      - 128
      - the completion's TLP header, DW0 in bits [31:0]
 
-There is no backpressure. Headers must be at least two clk_root cycles apart. A header sampled at the edge right after another header is dropped with an overrun event. The header is the PCIe completion header in its usual layout. Only these fields are used:
+There is no backpressure. Headers must be at least two clk_root cycles apart. A header sampled at the edge right after another header is dropped with an overrun event, even if that header was itself dropped, so a burst of n headers on consecutive edges gives one processed header and n - 1 overruns. The overrun event carries the dropped header's tag, Byte Count and status. The header is the PCIe completion header in its usual layout. Only these fields are used:
 
 .. list-table::
    :header-rows: 1
@@ -293,9 +293,9 @@ A completion and an expiry of the same tag resolve in the order in which they re
 Expiry and quarantine
 ---------------------
 
-Each partition counts ticks on clk_qtr. A tick is TICK_DIVIDER + 1 clk_qtr cycles. The tick count is 21 bits wide and wraps. A host reset clears its partition's count, and the block reset clears every count.
+Each partition counts ticks on clk_qtr. A tick is TICK_DIVIDER + 1 clk_qtr cycles. A new TICK_DIVIDER applies from the next tick, and the tick in progress keeps its old length. The tick count is 21 bits wide and wraps. A host reset clears its partition's count, and the block reset clears every count.
 
-An outstanding tag with deadline d expires during tick d: an expiry event is raised while the count reads d, unless the event path is held up by a full log or the record banks are busy with completions, in which case it comes later and is never lost. It never expires before tick d. A timeout of T ticks therefore ends between T - 1 and T ticks after the tag was handed out, plus the lookup time. Timeouts are 1 to 2^20 - 1 ticks. A timeout of 0 expires within 16 ticks.
+An outstanding tag with deadline d expires during tick d: an expiry event is raised while the count reads d, unless the event path is held up or the record banks are busy with completions, in which case it comes later and is never lost. The event path is held up when the partition's event queue has fewer than two free entries, which happens when the log is full or when the hosts together raise events faster than one per clk_half cycle, the rate at which the log drains. An expiry that is held up can come a wheel rotation or more after its tick. It never expires before tick d. A timeout of T ticks therefore ends between T - 1 and T ticks after the tag was handed out, plus the lookup time. Timeouts are 1 to 2^20 - 1 ticks. A timeout of 0 expires within 16 ticks.
 
 An expired tag stays quarantined for QUARANTINE x 16 ticks (QUARANTINE = 0 acts as 1) and then returns to the free order. A completion for it in that time is late: it raises a late event and is never delivered. A completion that arrives after the tag has been handed out again can't be told from one for the new read, and is handled as one.
 
@@ -348,12 +348,12 @@ An event is taken at each clk_half edge where evt_valid and evt_ready are both h
    * - [9:0]
      - the partition's tick count [9:0] when the event was raised
 
-Events wait in the top's log of 256 entries. When the log is full, the partitions hold their events. Each partition holds 8 events. When a partition's queue is full, an expiry waits (the tag stays outstanding until its event can be queued), and an event from a completion is dropped and counted in LOST_COUNT_N. So with evt_ready held low, no expiry is lost and completion events are lost only after 264 events of that host are waiting.
+Events wait in the top's log of 256 entries. When the log is full, the partitions hold their events. Each partition holds 8 events. When a partition's queue is full, an expiry waits (the tag stays outstanding until its event can be queued), and an event from a completion is dropped and counted in LOST_COUNT_N. So with evt_ready held low, no expiry is lost, and for a host that is the only one raising events, completion events are lost only after 264 of its events are waiting. With several hosts busy, a partition's queue can fill while the log is far from full, because the log takes at most one event per clk_half cycle from all four.
 
 AXI4-Lite registers (north, clk_half)
 -------------------------------------
 
-The slave has a 16-bit address and 32-bit data: s_axi_awvalid, s_axi_awready, s_axi_awaddr[15:0], s_axi_wvalid, s_axi_wready, s_axi_wdata[31:0], s_axi_wstrb[3:0], s_axi_bvalid, s_axi_bready, s_axi_bresp[1:0], s_axi_arvalid, s_axi_arready, s_axi_araddr[15:0], s_axi_rvalid, s_axi_rready, s_axi_rdata[31:0] and s_axi_rresp[1:0]. It follows the AXI4-Lite rules at clk_half edges. It takes one access at a time. A write is offered when both s_axi_awvalid and s_axi_wvalid are high, and the slave raises s_axi_awready and s_axi_wready together, one clk_half cycle after it sees them, so address and data may arrive in either order. When a write and a read are offered in the same cycle, the write is taken first. A read with only the address of a write present goes first. A register read answers one clk_half cycle after its handshake, a function table read two. A write whose strobes are not all ones, or whose address is unaligned or not in the map, changes nothing and answers SLVERR (2'b10). A read of an unaligned or unmapped address answers SLVERR with data 0. Writes to read-only registers are ignored and answer OKAY.
+The slave has a 16-bit address and 32-bit data: s_axi_awvalid, s_axi_awready, s_axi_awaddr[15:0], s_axi_wvalid, s_axi_wready, s_axi_wdata[31:0], s_axi_wstrb[3:0], s_axi_bvalid, s_axi_bready, s_axi_bresp[1:0], s_axi_arvalid, s_axi_arready, s_axi_araddr[15:0], s_axi_rvalid, s_axi_rready, s_axi_rdata[31:0] and s_axi_rresp[1:0]. It follows the AXI4-Lite rules at clk_half edges. It takes one access at a time, so no read is taken while a write waits for its response. A write is offered when both s_axi_awvalid and s_axi_wvalid are high, and the slave raises s_axi_awready and s_axi_wready together, one clk_half cycle after it sees them, so address and data may arrive in either order. When a write and a read are offered in the same cycle, the write is taken first. A read with only the address of a write present goes first. A register read answers one clk_half cycle after its handshake, a function table read two. A write whose strobes are not all ones, or whose address is unaligned or not in the map, changes nothing and answers SLVERR (2'b10). A read of an unaligned or unmapped address answers SLVERR with data 0. Writes to read-only registers are ignored and answer OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -372,7 +372,7 @@ The slave has a 16-bit address and 32-bit data: s_axi_awvalid, s_axi_awready, s_
      - STATUS
      - RO
      -
-     - [3:0] host N has no pending, outstanding or quarantined tag; [8] the function table is cleared and lookups run
+     - [3:0] host N has no pending, outstanding or quarantined tag, a few clk_half cycles after the last change; [8] the function table is cleared and lookups run
    * - 0x0008
      - TICK_DIVIDER
      - RW
@@ -392,7 +392,7 @@ The slave has a 16-bit address and 32-bit data: s_axi_awvalid, s_axi_awready, s_
      - EVENT_COUNT_N
      - RO
      - 0
-     - events of host N written to the log, wrapping
+     - events of host N taken into the log, wrapping
    * - 0x0030 + 4N
      - LOST_COUNT_N
      - RO
