@@ -1,0 +1,37 @@
+# ciampino-ctt
+
+SIGNOFF ?= signoff
+CORES   ?= 8
+
+.PHONY: all ci model bench bench-chan mutants early signoff clean
+
+all: ci
+
+-include flow/flow.mk flow/top.mk
+
+# Checks that run on every landing
+ci:
+	bash scripts/ci_checks.sh
+
+# Murphi models of the tag protocol and the record pipeline (not in CI)
+model:
+	$(MAKE) -C model
+
+bench:
+	$(SIGNOFF) run signoff/ctt_top.toml --only lock,design,bench --out build/signoff/bench_top -j $(CORES)
+
+bench-chan:
+	$(SIGNOFF) run signoff/ctt_chan.toml --only lock,design,bench --out build/signoff/bench_chan -j $(CORES)
+
+mutants:
+	$(SIGNOFF) run signoff/ctt_top.toml --only mutants --out build/signoff/mutants_top -j $(CORES)
+
+clean:
+	rm -rf build/*
+
+# Four-state reset check, and its self-test on a run without reset
+reset-x:
+	bash scripts/reset_x.sh
+
+reset-x-selftest:
+	! bash scripts/reset_x.sh +no_reset

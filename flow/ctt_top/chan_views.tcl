@@ -1,0 +1,78 @@
+# ctt_chan views for the top: the LEF abstract and the Liberty model of one corner
+# Each corner's model is written in a session of its own. With both corners
+# loaded, the fast model gets the slow clock-to-output, which hides hold misses
+# at the top.
+set corner $::env(VIEW_CORNER)
+set chan_db $::env(CHAN_DB)
+set views [expr {[info exists ::env(CHAN_VIEWS)] ? $::env(CHAN_VIEWS) : "build/chan_views"}]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set code [dict get {slow SS typical TT fast FF} $corner]
+
+source $platform_dir/liberty_suppressions.tcl
+
+# One corner of the kit, and the partition's memories (typical only)
+foreach vt {R L} {
+  foreach group {AO OA SIMPLE} {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_${code}_nldm_211120.lib.gz
+  }
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${code}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${code}_nldm_220123.lib
+}
+foreach macro {fakeram_256x64 fakeregfile_128x64} {
+  read_liberty $lib_dir/$macro.lib
+}
+
+read_db $chan_db
+# The partition's own constraints with the port drivers left out, since the
+# model would count the driving cell into every arc
+read_sdc $views/ctt_chan.views.sdc
+source $platform_dir/setRC.tcl
+
+# The model can only relate arcs to its clock port, so it drops every port
+# whose registers sit behind a generated clock. The gates' clocks go, and
+# clk_root reaches those registers through the gates instead. A clk_half
+# port then has clk_root arcs, and the top must allow it two clk_root cycles.
+foreach clock [all_clocks] {
+  if {[get_property $clock is_generated]} {
+    delete_generated_clock $clock
+  }
+}
+
+# A model needs placed cells; a floorplan gives the abstract alone
+set placed 1
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock] && ![$inst isPlaced]} {
+    set placed 0
+    break
+  }
+}
+
+# Clocks propagate once the partition has its tree. Before that each gate
+# drives every register of its clock alone, and the timer, which keeps a
+# gate's own delay on an ideal clock, puts those registers about 10 ns late,
+# so the gates' clock arcs are set to zero.
+regexp {^([0-9])_} [file tail $chan_db] -> stage
+if {$stage >= 4} {
+  set_propagated_clock [all_clocks]
+} else {
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set gated [get_pins -of_objects $gate -filter "direction == output"]
+    set_assigned_delay -cell -from [get_pins -of_objects $gate -filter "name == CLK"] -to $gated 0
+    set_assigned_transition 0 $gated
+  }
+}
+
+if {$placed} {
+  estimate_parasitics -placement
+  set_clock_latency -source 0 [all_clocks]
+  write_timing_model -library_name ctt_chan_$corner $views/ctt_chan_$corner.lib.tmp
+  file rename -force $views/ctt_chan_$corner.lib.tmp $views/ctt_chan_$corner.lib
+} else {
+  file delete $views/ctt_chan_$corner.lib
+}
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/ctt_chan.lef.tmp
+  file rename -force $views/ctt_chan.lef.tmp $views/ctt_chan.lef
+}

@@ -1,0 +1,123 @@
+# ctt_top: synthesis with OpenROAD-flow-scripts and the partitions as black
+# boxes, the partition's views, then the stages in flow/ctt_top. A stage reruns
+# when the content of one of its inputs changes (flow/scripts/signature.sh).
+
+CORES ?= 8
+OPENROAD ?= openroad
+YOSYS ?= yosys
+FLOW_HOME ?= /opt/orfs/flow
+CHAN_BUILD ?= build/ctt_chan
+TOP_BUILD ?= build/ctt_top
+CHAN_VIEWS ?= build/chan_views
+SIGNATURE ?= flow/scripts/signature.sh
+# The partition stage that the views come from. "provisional" gives an
+# abstract of the planned outline, for work on the top before the partition
+# has a floorplan.
+CHAN_VIEW_STAGE ?= 3_place
+
+top_dont_use = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+top_openroad = TOP_BUILD=$(TOP_BUILD) CHAN_VIEWS=$(CHAN_VIEWS) CORES=$(CORES) $(OPENROAD) -exit -no_init -threads $(CORES)
+
+# Runs a step with its log in LOGS and prints its time: $(call top_timed,LOGS,NAME,COMMAND)
+define top_timed
+@mkdir -p $(1); start=$$(date +%s); echo "== $(2)"; \
+	if $(3) > $(1)/$(2).log 2>&1; then \
+	  echo "== $(2): $$(( $$(date +%s) - start )) s"; \
+	else \
+	  tail -n 25 $(1)/$(2).log; echo "== $(2) failed after $$(( $$(date +%s) - start )) s, see $(1)/$(2).log"; exit 1; \
+	fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Ports of the partition, cut from its RTL, for the top's synthesis
+$(CHAN_VIEWS)/ctt_chan_ports.sv: rtl/ctt_chan.sv FORCE
+	@mkdir -p $(CHAN_VIEWS)
+	@{ sed -n '/^module ctt_chan/,/^);/p' rtl/ctt_chan.sv; echo; echo endmodule; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ctt_top synthesis. The stock flow's last synthesis step links the netlist in
+# OpenROAD, which needs the partition's abstract, so the flow stops at the
+# Yosys netlist.
+top_config = flow/ctt_top/config.mk
+top_synth_rtl := $(shell $(MAKE) --no-print-directory -s -f $(top_config) -f flow/scripts/print.mk \
+  CHAN_VIEWS=$(abspath $(CHAN_VIEWS)) print-VERILOG_FILES)
+top_synth_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  OPENROAD_EXE=$(shell command -v $(OPENROAD)) YOSYS_EXE=$(shell command -v $(YOSYS)) \
+  NUM_CORES=$(CORES) "DONT_USE_CELLS=$(top_dont_use)" \
+  DESIGN_CONFIG=$(abspath $(top_config)) WORK_HOME=$(abspath $(TOP_BUILD)/orfs) \
+  CHAN_VIEWS=$(abspath $(CHAN_VIEWS))
+top_synth_results = $(abspath $(TOP_BUILD)/orfs/results/asap7/ctt_top/base)
+
+$(TOP_BUILD)/synth.sig: $(CHAN_VIEWS)/ctt_chan_ports.sv FORCE
+	@$(SIGNATURE) $@ $(top_config) constraints/ctt_top.func.sdc $(top_synth_rtl) -- $(top_dont_use)
+
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.sig
+	$(call top_timed,$(TOP_BUILD)/logs,synth,$(top_synth_orfs) clean_synth $(top_synth_results)/1_2_yosys.v)
+	@mkdir -p $(TOP_BUILD)/reports
+	cp $(TOP_BUILD)/orfs/reports/asap7/ctt_top/base/synth_stat.txt $(TOP_BUILD)/reports/synth_stat.txt
+	cp $(top_synth_results)/1_2_yosys.v $@
+
+# Partition views: the LEF abstract, and a Liberty model for each of the slow,
+# typical and fast corners, each written in a session of its own from the
+# partition's SDC without its port drivers
+$(CHAN_VIEWS)/ctt_chan.views.sdc: constraints/ctt_chan.func.sdc FORCE
+	@mkdir -p $(CHAN_VIEWS)
+	@grep -v '^set_driving_cell' constraints/ctt_chan.func.sdc > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+ifeq ($(CHAN_VIEW_STAGE),provisional)
+$(CHAN_VIEWS)/views.sig: $(CHAN_VIEWS)/ctt_chan_ports.sv FORCE
+	@$(SIGNATURE) $@ $(CHAN_VIEWS)/ctt_chan_ports.sv flow/ctt_top/chan_provisional.tcl -- $(CHAN_VIEW_STAGE)
+
+$(CHAN_VIEWS)/ctt_chan.lef: $(CHAN_VIEWS)/views.sig
+	$(YOSYS) -q -p "read_slang $(CHAN_VIEWS)/ctt_chan_ports.sv; write_verilog -noattr $(CHAN_VIEWS)/ctt_chan_ports.v"
+	rm -f $(CHAN_VIEWS)/ctt_chan_*.lib
+	$(call top_timed,$(CHAN_VIEWS)/logs,provisional,$(top_openroad) flow/ctt_top/chan_provisional.tcl)
+else
+chan_view_db = $(CHAN_BUILD)/$(CHAN_VIEW_STAGE).odb
+
+$(CHAN_VIEWS)/views.sig: $(chan_view_db) $(CHAN_VIEWS)/ctt_chan.views.sdc FORCE
+	@$(SIGNATURE) $@ $(chan_view_db) $(CHAN_VIEWS)/ctt_chan.views.sdc flow/ctt_top/chan_views.tcl -- $(CHAN_VIEW_STAGE)
+
+$(CHAN_VIEWS)/ctt_chan.lef: $(CHAN_VIEWS)/views.sig
+	$(call top_timed,$(CHAN_VIEWS)/logs,views_slow,VIEW_CORNER=slow CHAN_DB=$(chan_view_db) $(top_openroad) flow/ctt_top/chan_views.tcl)
+	$(call top_timed,$(CHAN_VIEWS)/logs,views_typical,VIEW_CORNER=typical CHAN_DB=$(chan_view_db) $(top_openroad) flow/ctt_top/chan_views.tcl)
+	$(call top_timed,$(CHAN_VIEWS)/logs,views_fast,VIEW_CORNER=fast CHAN_DB=$(chan_view_db) $(top_openroad) flow/ctt_top/chan_views.tcl)
+endif
+
+# ctt_top stages: $(call top_stage,NAME,SCRIPT,INPUT,MORE_INPUTS)
+top_common = flow/ctt_top/settings.tcl flow/scripts/libraries.tcl flow/scripts/stage.tcl \
+  constraints/ctt_top.func.sdc $(CHAN_VIEWS)/ctt_chan.lef \
+  $(CHAN_VIEWS)/ctt_chan_slow.lib $(CHAN_VIEWS)/ctt_chan_fast.lib
+
+define top_stage
+$(TOP_BUILD)/$(1).sig: $(3) FORCE
+	@$$(SIGNATURE) $$@ $(3) flow/ctt_top/$(2).tcl $(top_common) $(4)
+
+$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).sig
+	$$(call top_timed,$(TOP_BUILD)/logs,$(1),$(top_openroad) flow/ctt_top/$(2).tcl)
+endef
+
+$(eval $(call top_stage,2_floorplan,floorplan,$(TOP_BUILD)/synth.v $(CHAN_VIEWS)/ctt_chan.lef))
+$(eval $(call top_stage,2_scan,scan_swap,$(TOP_BUILD)/2_floorplan.odb,flow/scripts/scan.tcl))
+$(eval $(call top_stage,2_pdn,pdn,$(TOP_BUILD)/2_scan.odb))
+$(eval $(call top_stage,3_gpl,global_place,$(TOP_BUILD)/2_pdn.odb))
+$(eval $(call top_stage,3_scan,scan_stitch,$(TOP_BUILD)/3_gpl.odb,flow/scripts/scan.tcl))
+$(eval $(call top_stage,3_place,place,$(TOP_BUILD)/3_scan.odb))
+
+# Layout picture of the placed top
+runs/ctt_top_place.png: $(TOP_BUILD)/3_place.odb flow/ctt_top/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=$@ $(top_openroad) flow/ctt_top/picture.tcl
+
+.PHONY: top-synth chan-views top-floorplan top-gpl top-place top-picture top-early
+top-synth: $(TOP_BUILD)/synth.v
+chan-views: $(CHAN_VIEWS)/ctt_chan.lef
+top-floorplan: $(TOP_BUILD)/2_pdn.odb
+top-gpl: $(TOP_BUILD)/3_scan.odb
+top-place: $(TOP_BUILD)/3_place.odb
+top-picture: runs/ctt_top_place.png
+
+top-early: $(TOP_BUILD)/synth.v
+	signoff run signoff/ctt_top.toml --early $(TOP_BUILD)/synth.v --out build/early/top -j $(CORES)

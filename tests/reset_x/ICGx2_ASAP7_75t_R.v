@@ -1,0 +1,19 @@
+// Behavioural model of the kit's clock gate for Icarus: a latch open while CLK is low
+module ICGx2_ASAP7_75t_R (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  reg enable_latched;
+
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable_latched <= ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
