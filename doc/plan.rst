@@ -238,6 +238,20 @@ Event queue
 
 Each partition has an 8-entry event queue on clk_half towards the top. It sends an event (one ev_valid pulse) only in a cycle in which its own register of ev_ready is high. The top registers each event at its port and queues it in six entries, and drives ev_ready high only while at most two entries are taken, which leaves room for the three events that can be in flight on the registers between them. Events of the matcher can't wait, so the matcher drops one when the queue is full and pulses sts_lost. An expiry waits instead: the scanner holds a check while the queue has fewer than two free entries, so no expiry is lost.
 
+Protocol models
+---------------
+
+We checked the tag protocol and the record pipeline in Murphi before the record pipeline's RTL was written (model/, run by make model, outside CI). The message model follows one host with 2 tags, 2 lookup credits, a 2-entry event queue and one host reset. It checks that every tag retires once, that a context goes only to an outstanding tag and carries the record and generation of the read that owns it, that a lookup answer is applied only to its own request, and that a pending tag can always still become outstanding and an outstanding one retire. It leaves out time, overrun, AXI traffic to the function table and the block reset. It passes with 781,560 states in about 20 s.
+
+The pipeline model runs the record pipeline and the wheel cycle by cycle with 2 tags, 2 wheel slots and a 2-bit tick count. It checks that the update stage sees the newest record of its tag, that the current copy holds the newest record, that an outstanding tag always has its wheel bit, that no tag expires early or is left behind its deadline, and that no queue or register overruns. To finish in five minutes it gives the two tags reads of fixed length, sends headers only to tags in use, lets ticks come only while the scanner is idle, clears wheel bits in every free write cycle and has no liveness check. It leaves out the host reset, the lookup path, the event queue and clock gating. It passes with 8,768,880 states in about 150 s.
+
+The pipeline model found two faults in the first version of this plan, and make model with FIXES=false still shows both:
+
+- A read missed a write of its tag granted in its own grant cycle or the next one, because that write goes to the other bank and leaves the write queue before the update stage. A partial completion 3 or 4 cycles after the one before it was then taken as a byte-count mismatch. The RTL now forwards such writes to the update stage (see Record banks).
+- An insert written at the edge where the scanner reads its row is missed for a whole rotation, since the read returns the old row. In the RTL this can't happen: the allocator computes the deadline from the current tick and writes the insert at the next clk_half edge, while the scanner reads the first row of a slot two clk_half edges after the tick has moved into it. The expiry run keeps a case for it, with one-tick timeouts on ticks of four clk_qtr cycles.
+
+The models also showed that every write decided at the update stage must reach the write side in the order in which it passed that stage, that the expiry update needs a register of its own, that the descriptor of each lookup in flight must be held until its answer comes (the allocator's eight entries), and that the 2-bit lookup epoch is safe only because every lookup is answered before a partition can go through four host resets (see Function lookup).
+
 Partition ports
 ---------------
 

@@ -5,12 +5,11 @@ THREADS := 4
 LIMIT := 300
 MODELS := ctt_messages ctt_pipeline
 
-# true adds the fixes that the pipeline model needs: stages 1 and 2 take the data of a
-# same-tag write granted in their cycle, and the scan takes an insert written at its edge
-FIXES := false
+# The plan's forwarding of writes granted in a read's own cycle and the next, and no
+# insert missed by the scan of its row. false gives the first plan, which fails on both.
+FIXES := true
 
 .PHONY: all clean FORCE
-.SECONDARY:
 
 all: $(MODELS:%=$(BUILD)/%)
 	@status=0; \
@@ -34,10 +33,10 @@ $(BUILD)/ctt_pipeline.m: ctt_pipeline.m FORCE | $(BUILD)
 	cmp -s $@.new $@ || mv $@.new $@
 	rm -f $@.new
 
-$(BUILD)/ctt_messages.m: ctt_messages.m | $(BUILD)
-	cp $< $@
+$(BUILD)/ctt_pipeline.c: $(BUILD)/ctt_pipeline.m
+	rumur --threads $(THREADS) --output $@ $<
 
-$(BUILD)/%.c: $(BUILD)/%.m
+$(BUILD)/ctt_messages.c: ctt_messages.m | $(BUILD)
 	rumur --threads $(THREADS) --output $@ $<
 
 $(BUILD)/%: $(BUILD)/%.c

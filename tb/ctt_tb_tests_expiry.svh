@@ -175,6 +175,30 @@ task automatic test_expiry();
   join
   cycles(800);
   complete_all(2000);
+
+  // One-tick timeouts with ticks of four clk_qtr cycles, so that inserts land
+  // at every phase of the tick, also at the edge where the scanner reads
+  // their row. Each expiry must come within its tick, not a rotation later.
+  settle(2000);
+  reg_write(A_TICK_DIVIDER, 3);
+  restart_ticks();
+  set_timeout(1, 1);
+  set_code(91, 1);
+  for (int h = 0; h < HOSTS; h++) begin
+    stim[h].forget_reads();
+    stim[h].probe_period = 0;
+  end
+  stim[0].functions = '{91};
+  stim[0].length_min = 1;
+  stim[0].length_max = 64;
+  stim[0].request_percent = 25;
+  stim[0].withhold_percent = 100;
+  hosts[0].expiry_margin = 48;
+  stim[0].requests_on = 1'b1;
+  cycles(2000);
+  stim[0].requests_on = 1'b0;
+  cycles(600);
+  hosts[0].expiry_margin = 256;
 endtask
 
 // A completion aimed at the moment its tag expires: either it is delivered, or
