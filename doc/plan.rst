@@ -88,7 +88,7 @@ All clocks come from the one pin clk_root and are synchronous. Every derived clo
 
 In the SDC each derived clock is a generated clock on its ICG's output pin with clk_root as master: -edges {1 2 5} for clk_half and -edges {1 2 9} for clk_qtr, so both are high for one clk_root high phase (588 ps). The periods are 1176, 2352 and 4704 ps. No exception is planned between these clocks. A path from clk_core to clk_half gets one clk_root period, as does one from clk_half to clk_core.
 
-Every ctt_clock_ctrl and the top's clock control hold a 2-bit phase counter on clk_root. The counter counts every clk_root cycle. The clk_half gate is enabled in the cycles where counter bit 0 is 1, and the clk_qtr gate where the counter is 3. Only the block reset clears the counter. The block reset reaches all five counters through the same number of clk_root registers, so they leave reset in the same cycle and every clk_half and clk_qtr edge in the block coincides. A host reset never touches a counter. A clk_root flop copies counter bit 0 to hN_treq_phase in each partition and to half_phase in the top, so every clk_half interface has its phase at the block boundary.
+Every ctt_clock_ctrl and the top's clock control hold a 2-bit phase counter on clk_root. The counter counts every clk_root cycle. The clk_half gate is enabled in the cycles where counter bit 0 is 1, and the clk_qtr gate where the counter is 3. Only the block reset clears the counter. The block reset reaches all five counters through the same number of clk_root registers, so they leave reset in the same cycle and every clk_half and clk_qtr edge in the block coincides. A host reset never touches a counter. In each partition a clk_root flop of its own drives treq_phase and toggles in step with counter bit 0, and in the top one drives half_phase, so every clk_half interface has its phase at the block boundary. The partition's flop toggles on its own output, because synthesis merged a plain copy with the counter, and the counter sits by the gates while the flop must sit by the south pin (1,020 ps of the 1,176 ps cycle are outside the partition).
 
 clk_qtr runs whenever the block is out of reset, so ticks keep counting. clk_core and the partition's clk_half stop when the partition is idle. Each unit reports a busy term: the allocator while it holds descriptors, owes credits or has an answer in hand, the wheel while it clears rows or has a row waiting for clk_core, the matcher and the record pipeline while any stage, the write queue or a check is valid, and the event queue while it holds events or owes lost pulses. Any busy term, a clk_qtr copy of treq_valid (the wake term) or a reset in progress reloads an 8-cycle hold-off counter, and the partition runs while the counter is non-zero. The clk_core gate is enabled by cpl_valid taken straight from the port (a header that arrives while the gate is closed opens it in time to be captured), by running, by the block reset, and in the cycle after every clk_half edge. The clk_half gate is enabled by the phase and running. treq_ready is high only while both gates are open and the partition is out of reset, so no raw treq_valid path reaches a gate. The wake term is taken on clk_qtr rather than clk_root because treq_valid arrives 1,020 ps into its clk_half cycle, and a clk_root flop would leave it about 120 ps. With tags outstanding and no traffic, the scanner wakes clk_core briefly at each tick for the checks due in that slot.
 

@@ -52,7 +52,17 @@ module ctt_clock_ctrl (
 
   always_ff @(posedge clk_root) begin
     phase_count <= phase_next;
-    treq_phase <= phase_next[0];
+  end
+
+  // treq_phase follows counter bit 0 from a flop of its own, placed by the
+  // south pin. It toggles on its own output so that synthesis can't merge it
+  // with the counter, whose bit 0 the gates need by the clock pin.
+  always_ff @(posedge clk_root) begin
+    if (block_reset_q) begin
+      treq_phase <= 1'b0;
+    end else begin
+      treq_phase <= ~treq_phase;
+    end
   end
 
   // host reset synchronizer
