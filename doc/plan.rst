@@ -463,4 +463,26 @@ The known risks are the one-cycle byte-count update with forwarding, the clk_hal
 Size
 ----
 
-The flops that scale with TAGS are 10 per tag in the tag state and 8 per tag in the free list, 4,608 at 256 tags. Trial synthesis sets the real cell counts, which are recorded here and in runs/ once they are known.
+The flops that scale with TAGS are 10 per tag in the tag state and 8 per tag in the free list, 4,608 at 256 tags, out of 7,197 in the partition. The trial synthesis (runs/ctt_chan_place.rst, runs/ctt_top_place.rst) gave these counts, so the planned sizes are corrected to them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - requirements' estimate
+     - synthesized
+     - planned from now on
+   * - ctt_chan, at TAGS = 256
+     - about 24,000 cells
+     - 47,092 cells (4,984 of them buffers), 5,645 um2 of cells and 1,655 um2 of memories
+     - 47,000 cells
+   * - ctt_top, own logic
+     - about 13,000 cells
+     - 18,331 cells, 2,349 um2 of cells and 2,064 um2 of memories
+     - 18,000 cells
+   * - block
+     - about 109,000 cells
+     - 206,699 cells
+     - 206,000 cells
+
+ASAP7 maps the 256-way selects of the tag state and the per-tag update logic into many small cells, which is most of the difference. TAGS can't be raised to come nearer the requirements' 512, because each record bank holds a copy of every record and has 256 rows, and no logic is added to reach a size. The specification's planned sizes (48,000 cells for the partition and 26,000 for the top) hold these counts within the 1.5 times that synthesis may reach.
