@@ -90,3 +90,33 @@ Second round
      - medium
      - The lookup answer carries an untimed flag, kept per tag in a flop. Untimed tags get no insert and the scanner ignores their bits.
      - test=expiry (function with code 1111)
+
+Models and trial
+----------------
+
+The protocol models and the trial netlist changed the architecture in four places, and each change was worked through the same way before it went in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A write of a tag granted in a read's own cycle or the next goes to the other bank and leaves the write queue before the read's update stage, so a partial completion 3 or 4 cycles after the one before it is taken as a byte-count mismatch.
+     - high
+     - Every write granted in those two cycles is a forwarding source of the update stage.
+     - ctt_pipeline model (fails with FIXES=false), test=random and test=one_parity (split reads at one header per two cycles)
+   * - An insert written at the edge where the scanner reads its row is missed for a whole rotation.
+     - medium
+     - None needed in the RTL: the insert is written at the clk_half edge after the tick it was computed from, and the scanner's first read of a slot comes two clk_half edges after the tick moves into it.
+     - ctt_pipeline model, test=expiry (one-tick timeouts on ticks of four clk_qtr cycles)
+   * - A lookup credit comes back five clk_half cycles after it is spent, so four credits hand out only 0.81 tags per clk_half cycle and the workload reaches 2.47 core cycles per completion.
+     - high
+     - Seven credits and eight-entry lookup buffers in the top.
+     - test=workload (1.98 core cycles per completion)
+   * - Synthesis merges the treq_phase register with the phase counter's bit 0, which sits by the clock gates, and the wire to the south pin misses the 1,020 ps output budget by 11 ps.
+     - medium
+     - treq_phase is a flop of its own that toggles on its own output.
+     - placed timing of ctt_chan (runs/ctt_chan_place.rst)
