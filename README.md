@@ -40,7 +40,7 @@ The installed `signoff` command is the project's sign-off and is required. So ar
 
     bash .ci/run
 
-runs `make ci`: the function checks of both levels (lock, design, bench, and mutants at the top), the four-state reset simulation and its self-test, the partition through global placement and scan stitch with its constraint and floorplan checks and their self-test, the early constraint checks of both levels, and the top's synthesis. It takes about 40 minutes on 8 cores.
+runs `make ci`: the function checks of both levels (lock, design, bench, and mutants at the top), the four-state reset simulation and its self-test, the partition through global placement and scan stitch with its constraint and floorplan checks and their self-test, the early constraint checks of both levels, and the top's synthesis. It took 30 minutes on 6 cores in a clean clone with an empty HOME, most of it in the mutants (16 minutes) and the partition's placement (9 minutes).
 
 ## Build
 
