@@ -74,7 +74,7 @@ var
   owner_generation: array [tag_index] of generation_count;
   live: array [tag_index] of boolean;
 
--- helpers
+-- functions and procedures
 
 procedure retire(t: tag_index);
 begin

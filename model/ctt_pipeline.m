@@ -108,7 +108,7 @@ var
   newest: array [tag_index] of tag_record;
   live: array [tag_index] of boolean;
 
--- helpers
+-- functions and procedures
 
 procedure copy_record(var target: tag_record; source: tag_record);
 begin

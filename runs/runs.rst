@@ -36,3 +36,13 @@ One row per run that reached a stage. Figures are at SS with 5% OCV unless a row
      - not routed
      - not routed
      - 2,699 top cells, 2,064 memories
+   * - ctt_chan_place, second pass (runs/ctt_chan_place.rst)
+     - ctt_chan
+     - 429dede
+     - detailed placement, ideal clocks
+     - +37.2 (clk_root); clk_core +54.1, clk_half +54.6, clk_qtr +99.5
+     - 0
+     - not read
+     - not routed
+     - not routed
+     - 5,784 cells after the scan swap, 1,655 memories

@@ -14,9 +14,9 @@ Not signed off. The RTL, the testbench, the Murphi models, the constraints of bo
 |---|---|---|---|
 | sustained completions, core cycles per header and host | at most 2.0 | 1.98 | bench test=workload, commit 429dede |
 | context latency | at most 7 core cycles after the header | 6 edges after capture, every context | every bench run |
-| setup at SS, clk_core (1,176 ps, 35 ps uncertainty) | 0 ps | +63 ps placed, ideal clocks, estimate | runs/ctt_chan_place.rst |
-| setup at SS, clk_half and clk_qtr | 0 ps | +90 ps and +115 ps placed, ideal clocks | runs/ctt_chan_place.rst |
-| setup at SS, clk_root ports of the partition | 0 ps | -11 ps on treq_phase, before its own flop | runs/ctt_chan_place.rst |
+| setup at SS, clk_core (1,176 ps, 35 ps uncertainty) | 0 ps | +54 ps placed, ideal clocks, estimate | runs/ctt_chan_place.rst |
+| setup at SS, clk_half and clk_qtr | 0 ps | +55 ps and +100 ps placed, ideal clocks | runs/ctt_chan_place.rst |
+| setup at SS, clk_root paths and ports of the partition | 0 ps | +37 ps (treq_phase) | runs/ctt_chan_place.rst |
 | setup and hold, shift mode | 0 ps | not run | |
 | hold at FF | 0 ps | not run after a clock tree | |
 | insertion delay clk_core, divided clocks | 595 ps, 715 ps | not run | |
@@ -25,7 +25,7 @@ Not signed off. The RTL, the testbench, the Murphi models, the constraints of bo
 | SLVT share of cells | at most 25% | 0 (the flow maps to RVT and LVT only) | flow/ctt_chan/config.mk |
 | starting utilization of the partition | 52% | 51.9% | runs/ctt_chan_place.rst |
 | channels between partitions | at most 12 um | 10.02 um | runs/ctt_top_place.rst |
-| outline | near 2.5:1 | 503.98 x 201.69 um (2.50:1) | runs/ctt_top_place.rst |
+| outline | near 2.5:1 | 497.50 x 198.99 um (2.50:1) from the current partition; the top's placement used an earlier outline, 503.98 x 201.69 um | doc/plan.rst, runs/ctt_top_place.rst |
 | static IR drop | 1% partition, 2% top | not run | |
 | coverage of lines and branches | 90% | 100% (825 lines) and 100% (370 branches) | signoff coverage on ctt_top, commit 429dede |
 | mutants caught, all and control | 85%, 70% | 27 of 30, 18 of 20 | signoff mutants on ctt_top |
