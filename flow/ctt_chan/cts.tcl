@@ -25,8 +25,9 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 
-repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
+# Bounded, since the stock tree still leaves hundreds of ps of skew
+repair_timing -setup -skip_last_gasp -max_passes $repair_passes
+repair_timing -hold -hold_margin $hold_margin -max_passes $repair_passes
 detailed_placement
 check_placement -verbose
 

@@ -51,6 +51,7 @@ set scan_chains 2
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set hold_margin 10
+set repair_passes 20
 
 # Routing (M1 is left to pin access)
 set signal_layers M2-M5

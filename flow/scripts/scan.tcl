@@ -110,14 +110,15 @@ proc flops_fed_by {inst} {
   return $found
 }
 
-# Flops in a snake through horizontal bands, west to east and back
-proc snake_order {flops band} {
+# Flops in a snake through horizontal bands, west to east and back, from the
+# north edge down or from the south edge up
+proc snake_order {flops band downward} {
   set keyed {}
   foreach inst $flops {
     lassign [$inst getLocation] x y
     set row [expr {int($y / $band)}]
     set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along [$inst getName] $inst]
+    lappend keyed [list [expr {$downward ? -$row : $row}] $along [$inst getName] $inst]
   }
   set ordered {}
   foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
@@ -181,15 +182,19 @@ proc stitch_chains {scan_in_ports scan_out_ports test_enable domain_order band} 
     }
   }
 
+  # The first domain starts at the north edge by the scan pins, and each next
+  # one starts where the last ended, so a crossing is a short wire
   set sequence {}
+  set downward 1
   foreach source $ordered_sources {
-    foreach inst [snake_order [dict get $domains $source] $band] {
+    foreach inst [snake_order [dict get $domains $source] $band $downward] {
       if {[string match *first_stage* [$inst getName]]} continue
       if {[dict exists $second_of $inst]} {
         lappend sequence [dict get $second_of $inst]
       }
       lappend sequence $inst
     }
+    set downward [expr {!$downward}]
   }
 
   # Equal cuts, moved on by one where a cut would end a chain on a first stage
