@@ -7,7 +7,7 @@ CORES   ?= 8
 
 all: ci
 
--include flow/flow.mk flow/top.mk
+-include flow/flow.mk flow/top.mk flow/own_checks.mk flow/timing_checks.mk
 
 # Checks that run on every landing
 ci:

@@ -63,18 +63,28 @@ $(eval $(call chan_stage,2_pdn,pdn,$(CHAN_BUILD)/2_scan.odb))
 $(eval $(call chan_stage,3_gpl,global_place,$(CHAN_BUILD)/2_pdn.odb))
 $(eval $(call chan_stage,3_scan,scan_stitch,$(CHAN_BUILD)/3_gpl.odb,flow/scripts/scan.tcl))
 $(eval $(call chan_stage,3_place,place,$(CHAN_BUILD)/3_scan.odb))
-$(eval $(call chan_stage,4_cts,cts,$(CHAN_BUILD)/3_place.odb,constraints/ctt_chan.shift.sdc))
-$(eval $(call chan_stage,5_route,route,$(CHAN_BUILD)/4_cts.odb))
+$(eval $(call chan_stage,4_cts,cts,$(CHAN_BUILD)/3_place.odb,flow/scripts/clock_balance.tcl))
+$(eval $(call chan_stage,4_hold,hold,$(CHAN_BUILD)/4_cts.odb))
+$(eval $(call chan_stage,5_grt,global_route,$(CHAN_BUILD)/4_hold.odb))
+$(eval $(call chan_stage,5_route,route,$(CHAN_BUILD)/5_grt.odb))
 $(eval $(call chan_stage,6_final,final,$(CHAN_BUILD)/5_route.odb))
 
-.PHONY: chan-synth chan-floorplan chan-gpl chan-place chan-cts chan-route chan-final
+# GDS of the routed partition
+include flow/scripts/gds.mk
+$(CHAN_BUILD)/final.gds: $(CHAN_BUILD)/6_final.odb flow/scripts/write_gds.py flow/scripts/gds.mk
+	$(call timed,$(CHAN_BUILD)/logs,gds,$(call write_gds,$(CHAN_BUILD)/final.def,ctt_chan,$(gds_platform)/lef/fakeram_256x64.lef $(gds_platform)/lef/fakeregfile_128x64.lef,,$@))
+
+.PHONY: chan-synth chan-floorplan chan-gpl chan-place chan-cts chan-hold chan-grt chan-route chan-final chan-gds
 chan-synth: $(CHAN_BUILD)/synth.v
 chan-floorplan: $(CHAN_BUILD)/2_pdn.odb
 chan-gpl: $(CHAN_BUILD)/3_scan.odb
 chan-place: $(CHAN_BUILD)/3_place.odb
 chan-cts: $(CHAN_BUILD)/4_cts.odb
+chan-hold: $(CHAN_BUILD)/4_hold.odb
+chan-grt: $(CHAN_BUILD)/5_grt.odb
 chan-route: $(CHAN_BUILD)/5_route.odb
 chan-final: $(CHAN_BUILD)/6_final.odb
+chan-gds: $(CHAN_BUILD)/final.gds
 
 # CI: through global placement and scan stitch, then constraints, memories and
 # supplies in both modes

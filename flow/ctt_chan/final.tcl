@@ -1,4 +1,4 @@
-# ctt_chan finishing: fill, supplies, the database and DEF for sign-off
+# ctt_chan finishing: fill, supplies, the database, DEF and netlist, and timing on extracted parasitics
 source [file dirname [info script]]/settings.tcl
 
 load_stage $build/5_route.odb $sdc_func
@@ -10,3 +10,13 @@ check_placement -verbose
 save_stage $build/6_final.odb
 file copy -force $build/6_final.odb $build/final.odb
 write_def $build/final.def
+write_verilog $build/final.v
+
+# Extraction with the platform's rules, for the stage report and the views
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/final.spef
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $sdc_func
+report_stage_timing $build/reports/6_final

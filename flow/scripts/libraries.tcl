@@ -16,9 +16,14 @@ foreach macro $macro_names {
   read_lef $platform_dir/lef/$macro.lef
 }
 
-# Timing views. The memories ship one typical view, used at both corners.
-define_corners slow fast
+# Timing views, at the slow and fast corners unless a stage names its own.
+# The memories ship one typical view, used at both corners.
+if {![info exists lib_corners]} {
+  set lib_corners {slow fast}
+}
+define_corners {*}$lib_corners
 foreach {corner code date} {slow SS 211120 fast FF 211120} {
+  if {$corner ni $lib_corners} continue
   foreach vt {R L} {
     foreach group {AO OA SIMPLE} {
       read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}VT_${code}_nldm_$date.lib.gz

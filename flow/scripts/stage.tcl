@@ -32,13 +32,14 @@ proc instances_of {master_name} {
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
-# Timing of a stage: setup paths at the slow corner, hold paths at the fast
-# corner, and setup WNS and TNS for each capture clock
+# Timing of a stage: setup paths at the first corner loaded, hold paths at
+# the last, and setup WNS and TNS for each capture clock
 proc report_stage_timing {prefix} {
+  global lib_corners
   file mkdir [file dirname $prefix]
-  report_checks -path_delay max -corner slow -group_path_count 50 -endpoint_path_count 1 \
+  report_checks -path_delay max -corner [lindex $lib_corners 0] -group_path_count 50 -endpoint_path_count 1 \
     -fields {slew cap input_pins fanout} -digits 1 > $prefix.setup.rpt
-  report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $prefix.hold.rpt
+  report_checks -path_delay min -corner [lindex $lib_corners end] -group_path_count 20 -digits 1 > $prefix.hold.rpt
   set summary [open $prefix.summary.rpt w]
   puts $summary [format "%-10s %10s %10s %10s" clock "WNS (ps)" "TNS (ps)" failing]
   set groups [sta::path_group_names]
