@@ -26,6 +26,11 @@ bench-chan:
 mutants:
 	$(SIGNOFF) run signoff/ctt_top.toml --only mutants --out build/signoff/mutants_top -j $(CORES)
 
+# Both levels from the checkout to GDS, sign-off at each level and the own
+# checks (hours; outside CI)
+signoff:
+	CORES=$(CORES) bash scripts/signoff_all.sh
+
 clean:
 	rm -rf build/*
 

@@ -77,6 +77,21 @@ set_output_delay {*}$half_outside -min 0 [get_ports {evt_valid evt_data[*]}]
 set_output_delay {*}$root_outside -max 825 [get_ports half_phase]
 set_output_delay {*}$root_outside -min 0 [get_ports half_phase]
 
+# Partition ports on clk_half
+set chan_half_inputs [get_pins {u_chan*/treq_valid u_chan*/treq_desc[*] u_chan*/fn_credit u_chan*/fn_rsp_* u_chan*/ev_ready u_chan*/cfg_*}]
+set chan_half_outputs [get_pins {u_chan*/treq_ready u_chan*/treq_tag[*] u_chan*/fn_req_* u_chan*/ev_valid u_chan*/ev_data[*] u_chan*/sts_*}]
+
+# A partition's view times every port against its clk_root pin, since the
+# view keeps no generated clock. Behind these ports sit the partition's
+# clk_half registers, which change and sample only at clk_half edges, and
+# the block's clk_half edges coincide (the bench checks in every run that
+# half_phase and the four hN_treq_phase outputs are equal in every cycle).
+# Paths between them and the top's clk_half get two clk_root cycles.
+set_multicycle_path -setup -end 2 -from [get_clocks clk_half] -to $chan_half_inputs
+set_multicycle_path -hold -end 1 -from [get_clocks clk_half] -to $chan_half_inputs
+set_multicycle_path -setup -start 2 -from $chan_half_outputs -to [get_clocks clk_half]
+set_multicycle_path -hold -start 1 -from $chan_half_outputs -to [get_clocks clk_half]
+
 # Scan inputs reach the first flop of each chain, whose scan input is not
 # selected here
 set_input_delay {*}$root_outside -max 600 [get_ports {scan_in[*]}]

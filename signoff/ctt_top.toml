@@ -19,6 +19,9 @@ model = ["rtl/fakeregfile_128x64.sv"]
 # The partition, hardened once and placed four times
 [[macro]]
 name = "ctt_chan"
+lef = "build/chan_views/ctt_chan.lef"
+gds = "build/ctt_chan/final.gds"
+lib = { slow = "build/chan_views/ctt_chan_slow.lib", typical = "build/chan_views/ctt_chan_typical.lib", fast = "build/chan_views/ctt_chan_fast.lib" }
 
 # Modes
 [[mode]]
@@ -35,9 +38,39 @@ name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 0.600]
 
-# The block reset and the host resets are asynchronous to clk_root
+# The block reset is asynchronous to clk_root
 [[crossing]]
 scheme = "synchroniser"
-from = ["rst_n", "h0_rst_n", "h1_rst_n", "h2_rst_n", "h3_rst_n"]
+from = ["rst_n"]
 modes = ["func"]
-reason = "reset pins, asynchronous to clk_root; rst_n meets the two-flop synchronizer in ctt_top_clock, hN_rst_n the one in partition N"
+reason = "block reset pin, asynchronous to clk_root, met by the two-flop synchronizer u_clock.u_reset_sync"
+
+# The host resets pass straight to the partitions
+[[crossing]]
+scheme = "other"
+from = ["h0_rst_n", "h1_rst_n", "h2_rst_n", "h3_rst_n"]
+modes = ["func"]
+reason = "host reset pins, asynchronous to clk_root, wired to host_rst_n of partition N with no logic in the top. The partition's two-flop synchronizer is judged by the partition's own crossings check"
+
+# Scan in the top's own logic is added after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in[0]", "scan_in[1]", "scan_out[0]", "scan_out[1]"]
+stage = "layout"
+reason = "the flow's scan scripts swap the top's flops for scan flops, stitch chains 0 and 1 with their lockup latches, and gate scan_out[1:0] with test_mode. Chains 2 to 9 pass through the partitions as in the RTL"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain of the top crosses from clk_root to the top's clk_half"
+
+# Outputs that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["h0_treq_tag[8]", "h0_treq_tag[9]", "h1_treq_tag[8]", "h1_treq_tag[9]", "h2_treq_tag[8]", "h2_treq_tag[9]", "h3_treq_tag[8]", "h3_treq_tag[9]"]
+reason = "tags on the link are 0x100 plus the partition's 8-bit index, so tag bits 9 and 8 are always 0 and 1"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the registers answer only OKAY (00) or SLVERR (10), so bit 0 of each response is always 0"

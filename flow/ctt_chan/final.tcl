@@ -3,7 +3,8 @@ source [file dirname [info script]]/settings.tcl
 
 load_stage $build/5_route.odb $sdc_func
 
-filler_placement $filler_cells
+# The filler of each flavor goes next to cells of its own implant
+filler_placement [concat $filler_cells [string map {_75t_R _75t_L} $filler_cells]]
 global_connect
 check_placement -verbose
 
@@ -15,7 +16,7 @@ write_verilog $build/final.v
 # Extraction with the platform's rules, for the stage report and the views
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/final.spef
+write_spef $build/6_final.spef
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $sdc_func

@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# Rebuilds both levels to GDS from the checkout, then runs sign-off at each
+# level and the project's own checks. Every step runs even after a failure,
+# and the script exits 1 if any step failed. SIGNOFF OPEN exits 0, so the
+# verdicts are printed at the end.
+set -u
+cd "$(dirname "$0")/.."
+cores="${CORES:-8}"
+log=build/signoff_all
+mkdir -p "$log"
+failed=()
+
+step() {
+  local name="$1"
+  shift
+  local start=$(date +%s)
+  echo "== $name"
+  if "$@" > "$log/$name.log" 2>&1; then
+    echo "== $name: passed in $(( $(date +%s) - start )) s"
+  else
+    tail -n 5 "$log/$name.log"
+    echo "== $name: FAILED after $(( $(date +%s) - start )) s, see $log/$name.log"
+    failed+=("$name")
+  fi
+}
+
+step chan_layout make chan-final chan-gds CORES="$cores"
+step chan_signoff signoff run signoff/ctt_chan.toml -j "$cores"
+step chan_views make chan-views CHAN_VIEW_STAGE=6_final CORES="$cores"
+step top_layout make top-final top-gds CORES="$cores"
+step top_signoff signoff run signoff/ctt_top.toml -j "$cores"
+step flat_timing make flat-timing
+step clock_report make clock-report
+step idle_power make idle-power
+step scan_shift make scan-shift
+step cell_share make cell-share
+step floorplan_figures make floorplan-figures
+step reset_x make reset-x
+
+for config in signoff/ctt_chan.toml signoff/ctt_top.toml; do
+  name=$(basename "$config" .toml)
+  level=${name#ctt_}
+  printf '%s: %s\n' "$name" "$(grep -o 'SIGNOFF [A-Z]*' "$log/${level}_signoff.log" | tail -n 1 || echo 'no verdict')"
+done
+if [ ${#failed[@]} -gt 0 ]; then
+  echo "failed: ${failed[*]}"
+  exit 1
+fi
+echo "every step passed"
