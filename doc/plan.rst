@@ -99,9 +99,11 @@ In shift mode test_mode drives the test enable (SE) of every ICG, so all clocks 
 Clock tree targets
 ~~~~~~~~~~~~~~~~~~
 
-The requirements cap insertion from the block pin at SS at 595 ps for clk_core and 715 ps for the divided clocks. Both can't be targets, since 715 - 595 is more than the 100 ps allowed between clocks at crossing flops. So every leaf of every clock, in the top and in all four partitions, aims at one latency of 450 ps at SS. The skew limits (80 ps per domain in a partition, 100 ps across the block and between clocks at crossing flops) are judged on arrivals with the 5% derate applied early and late. The derate alone adds about 0.1 x 450 = 45 ps between registers whose paths part near the root, so the nominal spread is held to +/- 25 ps.
+The requirements cap insertion from the block pin at SS at 595 ps for clk_core and 715 ps for the divided clocks. Both can't be targets, since 715 - 595 is more than the 100 ps allowed between clocks at crossing flops. So every leaf of every clock, in the top and in all four partitions, aims at one latency at SS, below 595 ps from the block pin. The skew limits (80 ps per domain in a partition, 100 ps across the block and between clocks at crossing flops) are judged on arrivals with the 5% derate applied early and late. The derate alone adds about 0.1 x 450 = 45 ps between registers whose paths part near the root, so the nominal spread is held to +/- 25 ps.
 
-The clock pin is at the middle of the north edge. A balanced trunk along the top strip feeds the clk_root pin at the middle of each partition's north edge and the top's own gate, with about 150 ps of insertion. Inside a partition the three ICGs sit together by its clock pin, and their subtrees aim at 300 ps from the partition pin. After the tree is built, delay buffers at the shorter subtree roots balance the three subtrees. The project's own scripts measure insertion and skew on flat timing.
+The clock pin is at the middle of the north edge. A balanced trunk along the top strip feeds the clk_root pin at the middle of each partition's north edge and the top's own gate. Inside a partition the tree builder makes one tree from clk_root and one below each ICG, with LVT buffers (BUFx4, BUFx8, BUFx12) and LVT gates (ICGx4). The gated subtrees differ in depth and the clk_root registers hang near the root, so a balancing step then adds one RVT BUFx4 at a time ahead of each early domain (at the gate's clock pin, or at the clk_root registers' own pins) until its mean arrival lies within 8 ps of the latest domain's. In the first routed partition all four domains arrive at 387 to 399 ps at SS from the partition pin (runs/ctt_chan_cts.rst). The project's own scripts measure insertion and skew on flat timing.
+
+Hold is repaired in a session with the fast corner alone. With both corners loaded, the timer gives each gated clock the slow corner's latency up to its gate at the fast corner too, and every reset path from the clk_root registers then shows a false hold miss.
 
 Resets
 ------

@@ -67,14 +67,22 @@ $(eval $(call chan_stage,4_cts,cts,$(CHAN_BUILD)/3_place.odb,flow/scripts/clock_
 $(eval $(call chan_stage,4_hold,hold,$(CHAN_BUILD)/4_cts.odb))
 $(eval $(call chan_stage,5_grt,global_route,$(CHAN_BUILD)/4_hold.odb))
 $(eval $(call chan_stage,5_route,route,$(CHAN_BUILD)/5_grt.odb))
-$(eval $(call chan_stage,6_final,final,$(CHAN_BUILD)/5_route.odb))
+$(CHAN_BUILD)/5_eco_hold.sig: $(CHAN_BUILD)/5_route.odb FORCE
+	@$(SIGNATURE) $@ $(CHAN_BUILD)/5_route.odb flow/ctt_chan/eco_hold_list.tcl flow/scripts/extraction.tcl $(chan_common)
+
+$(CHAN_BUILD)/5_eco_hold.txt: $(CHAN_BUILD)/5_eco_hold.sig
+	$(call timed,$(CHAN_BUILD)/logs,5_eco_hold,$(chan_openroad) flow/ctt_chan/eco_hold_list.tcl)
+
+$(CHAN_BUILD)/5_eco.sig: $(CHAN_BUILD)/5_eco_hold.txt
+$(eval $(call chan_stage,5_eco,eco,$(CHAN_BUILD)/5_route.odb,$(CHAN_BUILD)/5_eco_hold.txt))
+$(eval $(call chan_stage,6_final,final,$(CHAN_BUILD)/5_eco.odb,flow/scripts/extraction.tcl))
 
 # GDS of the routed partition
 include flow/scripts/gds.mk
 $(CHAN_BUILD)/final.gds: $(CHAN_BUILD)/6_final.odb flow/scripts/write_gds.py flow/scripts/gds.mk
 	$(call timed,$(CHAN_BUILD)/logs,gds,$(call write_gds,$(CHAN_BUILD)/final.def,ctt_chan,$(gds_platform)/lef/fakeram_256x64.lef $(gds_platform)/lef/fakeregfile_128x64.lef,,$@))
 
-.PHONY: chan-synth chan-floorplan chan-gpl chan-place chan-cts chan-hold chan-grt chan-route chan-final chan-gds
+.PHONY: chan-synth chan-floorplan chan-gpl chan-place chan-cts chan-hold chan-grt chan-route chan-eco chan-final chan-gds
 chan-synth: $(CHAN_BUILD)/synth.v
 chan-floorplan: $(CHAN_BUILD)/2_pdn.odb
 chan-gpl: $(CHAN_BUILD)/3_scan.odb
@@ -83,6 +91,7 @@ chan-cts: $(CHAN_BUILD)/4_cts.odb
 chan-hold: $(CHAN_BUILD)/4_hold.odb
 chan-grt: $(CHAN_BUILD)/5_grt.odb
 chan-route: $(CHAN_BUILD)/5_route.odb
+chan-eco: $(CHAN_BUILD)/5_eco.odb
 chan-final: $(CHAN_BUILD)/6_final.odb
 chan-gds: $(CHAN_BUILD)/final.gds
 
@@ -118,5 +127,9 @@ chan-early: $(CHAN_BUILD)/3_scan.odb
 runs/ctt_chan_place.png: $(CHAN_BUILD)/3_place.odb flow/ctt_chan/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=$@ $(chan_openroad) flow/ctt_chan/picture.tcl
 
+# Layout picture of the routed partition
+runs/ctt_chan_final.png: $(CHAN_BUILD)/6_final.odb flow/ctt_chan/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=$@ PICTURE_DB=$(CHAN_BUILD)/6_final.odb $(chan_openroad) flow/ctt_chan/picture.tcl
+
 .PHONY: chan-picture
-chan-picture: runs/ctt_chan_place.png
+chan-picture: runs/ctt_chan_place.png runs/ctt_chan_final.png

@@ -78,8 +78,10 @@ $(CHAN_VIEWS)/ctt_chan.lef: $(CHAN_VIEWS)/views.sig
 else
 chan_view_db = $(CHAN_BUILD)/$(CHAN_VIEW_STAGE).odb
 
+chan_view_spef = $(wildcard $(CHAN_BUILD)/$(CHAN_VIEW_STAGE).spef)
+
 $(CHAN_VIEWS)/views.sig: $(chan_view_db) $(CHAN_VIEWS)/ctt_chan.views.sdc FORCE
-	@$(SIGNATURE) $@ $(chan_view_db) $(CHAN_VIEWS)/ctt_chan.views.sdc flow/ctt_top/chan_views.tcl -- $(CHAN_VIEW_STAGE)
+	@$(SIGNATURE) $@ $(chan_view_db) $(chan_view_spef) $(CHAN_VIEWS)/ctt_chan.views.sdc flow/ctt_top/chan_views.tcl -- $(CHAN_VIEW_STAGE)
 
 $(CHAN_VIEWS)/ctt_chan.lef: $(CHAN_VIEWS)/views.sig
 	$(call top_timed,$(CHAN_VIEWS)/logs,views_slow,VIEW_CORNER=slow CHAN_DB=$(chan_view_db) $(top_openroad) flow/ctt_top/chan_views.tcl)
@@ -106,17 +108,37 @@ $(eval $(call top_stage,2_pdn,pdn,$(TOP_BUILD)/2_scan.odb))
 $(eval $(call top_stage,3_gpl,global_place,$(TOP_BUILD)/2_pdn.odb))
 $(eval $(call top_stage,3_scan,scan_stitch,$(TOP_BUILD)/3_gpl.odb,flow/scripts/scan.tcl))
 $(eval $(call top_stage,3_place,place,$(TOP_BUILD)/3_scan.odb))
+$(eval $(call top_stage,4_cts,cts,$(TOP_BUILD)/3_place.odb))
+$(eval $(call top_stage,5_route,route,$(TOP_BUILD)/4_cts.odb))
+$(eval $(call top_stage,6_final,final,$(TOP_BUILD)/5_route.odb))
+
+# GDS, with the routed partition's layout in each of the four places
+include flow/scripts/gds.mk
+CHAN_GDS ?= $(CHAN_BUILD)/final.gds
+top_macro_lefs = $(gds_platform)/lef/fakeram7_256x32.lef $(gds_platform)/lef/fakeram_256x64.lef \
+  $(CHAN_VIEWS)/ctt_chan.lef
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/6_final.odb $(CHAN_GDS) flow/scripts/write_gds.py flow/scripts/gds.mk
+	$(call top_timed,$(TOP_BUILD)/logs,gds,$(call write_gds,$(TOP_BUILD)/final.def,ctt_top,$(top_macro_lefs),ctt_chan=$(CHAN_GDS),$@))
+
+# The partition's GDS, for flow/flow.mk once it includes flow/scripts/gds.mk:
+#   $(CHAN_BUILD)/final.gds: $(CHAN_BUILD)/6_final.odb flow/scripts/write_gds.py flow/scripts/gds.mk
+#   	$(call timed,$(CHAN_BUILD)/logs,gds,$(call write_gds,$(CHAN_BUILD)/final.def,ctt_chan,$(gds_platform)/lef/fakeram_256x64.lef $(gds_platform)/lef/fakeregfile_128x64.lef,,$@))
 
 # Layout picture of the placed top
 runs/ctt_top_place.png: $(TOP_BUILD)/3_place.odb flow/ctt_top/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=$@ $(top_openroad) flow/ctt_top/picture.tcl
 
-.PHONY: top-synth chan-views top-floorplan top-gpl top-place top-picture top-early
+.PHONY: top-synth chan-views top-floorplan top-gpl top-place top-cts top-route top-final top-gds top-picture top-early
 top-synth: $(TOP_BUILD)/synth.v
 chan-views: $(CHAN_VIEWS)/ctt_chan.lef
 top-floorplan: $(TOP_BUILD)/2_pdn.odb
 top-gpl: $(TOP_BUILD)/3_scan.odb
 top-place: $(TOP_BUILD)/3_place.odb
+top-cts: $(TOP_BUILD)/4_cts.odb
+top-route: $(TOP_BUILD)/5_route.odb
+top-final: $(TOP_BUILD)/6_final.odb
+top-gds: $(TOP_BUILD)/final.gds
 top-picture: runs/ctt_top_place.png
 
 top-early: $(TOP_BUILD)/synth.v

@@ -1,7 +1,8 @@
 # ctt_chan finishing: fill, supplies, the database, DEF and netlist, and timing on extracted parasitics
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/../scripts/extraction.tcl
 
-load_stage $build/5_route.odb $sdc_func
+load_stage $build/5_eco.odb $sdc_func
 
 # The filler of each flavor goes next to cells of its own implant
 filler_placement [concat $filler_cells [string map {_75t_R _75t_L} $filler_cells]]
@@ -13,10 +14,8 @@ file copy -force $build/6_final.odb $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
 
-# Extraction with the platform's rules, for the stage report and the views
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/6_final.spef
+# Parasitics for the stage report and the views
+extract_routed $build/6_final.spef
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $sdc_func

@@ -1,7 +1,7 @@
-# Layout picture of the placed partition: cells, memories, pins and M5 straps
+# Layout picture of the partition: cells, memories, pins and M5 straps
 source [file dirname [info script]]/settings.tcl
 
-read_db $build/3_place.odb
+read_db [expr {[info exists ::env(PICTURE_DB)] ? $::env(PICTURE_DB) : "$build/3_place.odb"}]
 
 # At 0.25 um a pixel (about 470 pixels wide) the cells are still drawn
 save_image -resolution 0.25 \

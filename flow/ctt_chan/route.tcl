@@ -3,11 +3,10 @@ source [file dirname [info script]]/settings.tcl
 
 load_stage $build/5_grt.odb $sdc_func
 set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Detailed route
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M5 \
   -output_drc $build/reports/5_route_drc.rpt \
   -droute_end_iter 64 \
   -verbose 0

@@ -63,8 +63,17 @@ if {$stage >= 4} {
   }
 }
 
+# Parasitics: a routed partition's own SPEF beside its database, else
+# extracted here; placement estimates before routing
 if {$placed} {
-  estimate_parasitics -placement
+  set spef [file rootname $chan_db].spef
+  if {$stage >= 5 && [file exists $spef]} {
+    read_spef $spef
+  } elseif {$stage >= 5} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  } else {
+    estimate_parasitics -placement
+  }
   set_clock_latency -source 0 [all_clocks]
   write_timing_model -library_name ctt_chan_$corner $views/ctt_chan_$corner.lib.tmp
   file rename -force $views/ctt_chan_$corner.lib.tmp $views/ctt_chan_$corner.lib

@@ -127,6 +127,26 @@ foreach partition $partitions {
   }
 }
 
+# Host ports that no partition pin drives (the fixed tag bits) follow the
+# host's last south pin
+for {set host 0} {$host < 4} {incr host} {
+  set last_x 0.0
+  set unplaced {}
+  foreach bterm [$block getBTerms] {
+    if {![string match h${host}_* [$bterm getName]]} continue
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+      lappend unplaced [$bterm getName]
+    } else {
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      set last_x [expr {max($last_x, [microns [expr {([$box xMin] + [$box xMax]) / 2}]])}]
+    }
+  }
+  foreach name [lsort -dictionary $unplaced] {
+    set last_x [expr {$last_x + $pin_pitch}]
+    place_edge_pin $name $last_x $south_y
+  }
+}
+
 # Clock in the middle of the north edge, then the block reset and the event
 # stream to the east, and the registers and test ports to the west
 proc ports_matching {patterns} {

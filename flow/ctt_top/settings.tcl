@@ -69,3 +69,33 @@ set place_padding 1
 set signal_layers M2-M7
 set clock_layers M4-M7
 set route_adjustment 0.25
+# Extracted slews on the long nets to the partitions came out up to 40% over
+# the 320 ps limit that repair had met on global-route estimates
+set route_slew_margin 40
+
+# Clock tree
+# The H-tree and the trees below its taps use LVT buffers, as the
+# partition's trees do, so that both levels track across corners. At SS a
+# buffer stage costs about 40 ps and 100 um of M5 about 25, so the H-tree's
+# runs (135 um to a branch, 113 um to a leaf) get no repeaters.
+set clock_tree_buffer BUFx16f_ASAP7_75t_L
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_repeater_distance 150
+# Delay stages for the balance, the last one sized to close the gap
+set clock_delay_cell BUFx4_ASAP7_75t_L
+set clock_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+# Each memory's clock buffer hangs on one of the register tree's nets near it
+set clock_memory_buffer BUFx12_ASAP7_75t_L
+set memory_clock_candidates 4
+set hold_margin 10
+set repair_passes 20
+
+# Finishing
+# Fill in both thresholds: a row's fill follows the threshold of its cells
+set filler_cells {}
+foreach vt {R L} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_cells ${cell}_ASAP7_75t_$vt
+  }
+}

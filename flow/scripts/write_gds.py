@@ -69,16 +69,6 @@ def vias_in_def(path):
     return used
 
 
-def via_cuts(layout, cell):
-    counts = {}
-    for index in layout.layer_indexes():
-        info = layout.get_info(index)
-        shapes = cell.shapes(index).size()
-        if shapes:
-            counts[f"{info.layer}/{info.datatype}"] = shapes
-    return counts
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
