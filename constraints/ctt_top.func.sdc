@@ -86,11 +86,13 @@ set chan_half_outputs [get_pins {u_chan*/treq_ready u_chan*/treq_tag[*] u_chan*/
 # clk_half registers, which change and sample only at clk_half edges, and
 # the block's clk_half edges coincide (the bench checks in every run that
 # half_phase and the four hN_treq_phase outputs are equal in every cycle).
-# Paths between them and the top's clk_half get two clk_root cycles.
+# Paths between them and the top's clk_half get two clk_root cycles. A
+# partition's paths start at its clock pin, so its outputs are named as
+# points passed through.
 set_multicycle_path -setup -end 2 -from [get_clocks clk_half] -to $chan_half_inputs
 set_multicycle_path -hold -end 1 -from [get_clocks clk_half] -to $chan_half_inputs
-set_multicycle_path -setup -start 2 -from $chan_half_outputs -to [get_clocks clk_half]
-set_multicycle_path -hold -start 1 -from $chan_half_outputs -to [get_clocks clk_half]
+set_multicycle_path -setup -start 2 -through $chan_half_outputs -to [get_clocks clk_half]
+set_multicycle_path -hold -start 1 -through $chan_half_outputs -to [get_clocks clk_half]
 
 # Scan inputs reach the first flop of each chain, whose scan input is not
 # selected here
