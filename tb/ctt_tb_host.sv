@@ -31,6 +31,7 @@ module ctt_tb_host #(
   bit previous_half;
   longint probe_edge;
   int contexts;
+  longint handout_history [TAGS][$];
 
   initial begin
     cpl_valid = 1'b0;
@@ -145,12 +146,29 @@ module ctt_tb_host #(
     rd.handout_edge = e;
     rd.ready_edge = e + r.range(stim[HOST].delay_min, stim[HOST].delay_max);
     rd.length = int'(treq_desc[32:20]);
-    rd.withhold = r.chance(stim[HOST].withhold_percent);
+    rd.withhold = r.chance(stim[HOST].withhold_percent) || back_in_slot(idx, e);
+    handout_history[idx].push_back(e);
+    if (handout_history[idx].size() > 8) void'(handout_history[idx].pop_front());
     rd.data_read = presented_data;
     if (stim[HOST].track_reads) stim[HOST].reads.push_back(rd);
     stim[HOST].handed_out++;
     stim[HOST].last_handout_edge = e;
     if (stim[HOST].request_budget > 0) stim[HOST].request_budget--;
+  endfunction
+
+  // With rotation_cycles set, a read is withheld when its tag was handed out
+  // a whole number of wheel rotations ago, give or take a sixteenth, so that
+  // its timeout of one rotation puts it back in the slot of that earlier use.
+  function automatic bit back_in_slot(int idx, longint e);
+    longint span;
+    longint rotation;
+    rotation = stim[HOST].rotation_cycles;
+    if (rotation <= 0) return 1'b0;
+    foreach (handout_history[idx][k]) begin
+      span = e - handout_history[idx][k];
+      if (span >= rotation - rotation / 16 && (span + rotation / 16) % rotation <= rotation / 8) return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   // next descriptor

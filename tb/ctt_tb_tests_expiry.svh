@@ -143,6 +143,63 @@ task automatic expiry_quarantine(int h);
   end
 endtask
 
+// DR-4 at the full request rate. Tags 0x100 to 0x13F cycle with a timeout of
+// one rotation while the other 192 are held by an untimed function, so every
+// row that the scanner queues for a clear is one that the cycling tags are
+// written into. A pause of a few cycles lets the waiting clear go, and the
+// next one then waits behind the inserts while tags are written into its row.
+// Reads whose tags come back into the slot of an earlier use are withheld and
+// must all expire.
+task automatic expiry_full_rate(int h);
+  host_stim s;
+  int base;
+
+  s = stim[h];
+  hosts[h].tight_expiry = 1'b0;
+  base = s.handed_out;
+  s.functions = '{FUNC_UNTIMED};
+  s.withhold_percent = 100;
+  s.request_budget = TAGS;
+  s.request_percent = 100;
+  s.requests_on = 1'b1;
+  for (int n = 0; n < 1200 && s.handed_out < base + TAGS; n++) cycles(1);
+  s.requests_on = 1'b0;
+  s.request_budget = -1;
+  if (s.handed_out != base + TAGS) begin
+    fail($sformatf("host %0d: %0d of %0d tags handed out", h, s.handed_out - base, TAGS));
+    return;
+  end
+  for (int i = s.reads.size() - 1; i >= 0; i--) begin
+    if (s.reads[i].index < 64) s.reads[i].withhold = 1'b0;
+    else s.reads.delete(i);
+  end
+  s.delay_min = 0;
+  s.delay_max = 0;
+  s.in_order = 1'b0;
+  s.completions_on = 1'b1;
+  for (int n = 0; n < 600 && hosts[h].count_state(S_FREE) < 64; n += 8) cycles(8);
+
+  s.functions = '{73};
+  s.length_min = 1;
+  s.length_max = 64;
+  s.withhold_percent = 0;
+  s.delay_min = 30;
+  s.delay_max = 60;
+  s.requests_on = 1'b1;
+  cycles(600);
+
+  // one rotation is 16 ticks of eight clk_qtr cycles
+  s.rotation_cycles = 16 * 4 * (7 + 1);
+  for (int i = 0; i < 50; i++) begin
+    s.requests_on = 1'b0;
+    cycles(6);
+    s.requests_on = 1'b1;
+    cycles(test_rng.range(26, 40));
+  end
+  s.requests_on = 1'b0;
+  s.rotation_cycles = 0;
+endtask
+
 task automatic test_expiry();
   start_link(7, 1);
   expiry_setup();
@@ -199,6 +256,25 @@ task automatic test_expiry();
   stim[0].requests_on = 1'b0;
   cycles(600);
   hosts[0].expiry_margin = 256;
+
+  // DR-4 at the full request rate, with ticks of eight clk_qtr cycles
+  settle(2000);
+  reg_write(A_TICK_DIVIDER, 7);
+  set_timeout(9, 16);
+  set_code(73, 9);
+  restart_ticks();
+  for (int h = 0; h < HOSTS; h++) begin
+    stim[h].forget_reads();
+    stim[h].probe_period = 150 + 10 * h;
+  end
+  fork
+    expiry_full_rate(0);
+    expiry_full_rate(1);
+    expiry_full_rate(2);
+    expiry_full_rate(3);
+  join
+  cycles(1200);
+  complete_all(2000);
 endtask
 
 // A completion aimed at the moment its tag expires: either it is delivered, or

@@ -16,11 +16,15 @@ task automatic test_host_reset();
   read_t rd;
   int f_short;
   int f_long;
+  int f_timed;
+  int f_untimed;
   bit short_first;
   int count_before;
 
   f_short = 300;
   f_long = 301;
+  f_timed = 302;
+  f_untimed = 303;
   start_link(7, 1);
   set_timeout(1, 4);
   set_timeout(2, 60);
@@ -94,6 +98,58 @@ task automatic test_host_reset();
   end
   cycles(1200);
   complete_all(3000);
+
+  set_timeout(3, 1);
+  set_code(f_timed, 3);
+  set_code(f_untimed, 15);
+  host_reset_held_lookups(f_timed, f_untimed);
+  for (int h = 0; h < HOSTS; h++) stim[h].completions_on = 1'b1;
+  complete_all(3000);
+endtask
+
+// DR-6 with the lookups held up: back-to-back table writes keep the replicas
+// busy, so lookups from before a short host reset are still queued in the
+// top's buffer while it runs. The tags handed out after it use an untimed
+// function and the earlier ones a timeout of one tick, so an answer taken for
+// the wrong read makes an untimed tag expire.
+task automatic host_reset_held_lookups(int f_timed, int f_untimed);
+  int count_before;
+  background_on = 1'b1;
+  fork
+    begin
+      background_busy = 1'b1;
+      while (background_on) reg_write(A_FUNCTION + 16'(4 * (f_timed / 8 + 1)), test_rng.next() | 32'h1111_1111);
+      background_busy = 1'b0;
+    end
+  join_none
+  for (int rep = 0; rep < 16; rep++) begin
+    for (int h = 0; h < HOSTS; h++) begin
+      stim[h].functions = '{f_timed};
+      stim[h].withhold_percent = 100;
+      stim[h].request_percent = 100;
+      stim[h].requests_on = 1'b1;
+    end
+    count_before = stim[0].handed_out;
+    for (int n = 0; n < 100 && stim[0].handed_out < count_before + 3 + rep % 5; n++) cycles(1);
+    for (int h = 0; h < HOSTS; h++) stim[h].requests_on = 1'b0;
+    for (int n = 0; n < 40 && {h0_treq_valid, h1_treq_valid, h2_treq_valid, h3_treq_valid} != 4'b0000; n++) cycles(1);
+    cycles(1);
+    for (int h = 0; h < HOSTS; h++) host_reset_start(h);
+    cycles(4);
+    for (int h = 0; h < HOSTS; h++) begin
+      host_reset_end(h);
+      for (int k = 0; k < 4; k++) stim[h].directed.push_back(descriptor(f_untimed, k, 64, 31'(test_rng.next())));
+    end
+    count_before = stim[0].handed_out;
+    for (int n = 0; n < 200 && stim[0].handed_out < count_before + 4; n++) cycles(1);
+    cycles(40);
+  end
+  stop_background();
+  cycles(200);
+  for (int h = 0; h < HOSTS; h++) begin
+    foreach (stim[h].reads[i]) stim[h].reads[i].withhold = 1'b0;
+    stim[h].withhold_percent = 0;
+  end
 endtask
 
 // The block reset in mid-traffic; an AXI write and a tag request wait through it.

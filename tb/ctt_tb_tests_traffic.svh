@@ -1,5 +1,7 @@
 // Traffic runs: workload, idle, random, one_parity; included in ctt_tb
 
+localparam int FUNC_IDLE_UNTIMED = 1900;
+
 bit background_on = 1'b0;
 bit background_busy = 1'b0;
 
@@ -137,8 +139,86 @@ task automatic test_workload();
   if (status[3:0] != 4'hF) fail($sformatf("STATUS %08h: tags still in use after every read completed", status));
 endtask
 
+function automatic bit treq_ready_of(int h);
+  case (h)
+    0: return h0_treq_ready;
+    1: return h1_treq_ready;
+    2: return h2_treq_ready;
+    default: return h3_treq_ready;
+  endcase
+endfunction
+
+// A partition with no work stops its clocks, and its treq_ready is then low.
+task automatic expect_asleep(int h, int cycles_without_work, int hold, string when);
+  cycles(cycles_without_work);
+  for (int n = 0; n < hold; n++) begin
+    if (treq_ready_of(h)) begin
+      fail($sformatf("host %0d: treq_ready high %0d cycles after the last work, %s", h,
+                     cycles_without_work + n, when));
+      return;
+    end
+    cycles(1);
+  end
+endtask
+
+// Hold tags of an untimed function until 2^k are left free, let the partition
+// fall idle, and wake it with one request, which must get a tag within 12
+// cycles. With every tag held, a request waits until one is freed.
+task automatic idle_free_counts(int h, int func);
+  host_stim s;
+  int levels[$];
+  int target;
+  int count_before;
+  s = stim[h];
+  levels = '{128, 192, 224, 240, 248, 252, 254, 255};
+  s.functions = '{func};
+  s.withhold_percent = 100;
+  s.request_percent = 100;
+  foreach (levels[i]) begin
+    target = s.handed_out + levels[i] - (TAGS - hosts[h].count_state(S_FREE));
+    s.request_budget = target - s.handed_out;
+    s.requests_on = 1'b1;
+    for (int n = 0; n < 800 && s.handed_out < target; n++) cycles(1);
+    s.requests_on = 1'b0;
+    s.request_budget = -1;
+    if (s.handed_out != target) begin
+      fail($sformatf("host %0d: %0d of %0d tags handed out", h, s.handed_out - target + levels[i], levels[i]));
+      return;
+    end
+    expect_asleep(h, 64, 16, $sformatf("with %0d untimed tags held", levels[i]));
+
+    count_before = s.handed_out;
+    s.directed.push_back(descriptor(func, i, 64, 31'(test_rng.next())));
+    for (int n = 0; n < 100 && s.handed_out == count_before; n++) cycles(1);
+    if (s.handed_out == count_before) begin
+      fail($sformatf("host %0d: no tag handed out with %0d tags free", h, TAGS - levels[i]));
+      return;
+    end
+    if (s.last_handout_edge - s.valid_rise_edge > 12)
+      fail($sformatf("host %0d: with %0d tags free the first tag after idle came %0d cycles after the request",
+                     h, TAGS - levels[i], s.last_handout_edge - s.valid_rise_edge));
+  end
+
+  // all 256 held
+  count_before = s.handed_out;
+  s.withhold_percent = 0;
+  s.directed.push_back(descriptor(func, 9, 64, 31'(test_rng.next())));
+  for (int n = 0; n < 200; n++) begin
+    if (treq_ready_of(h)) begin
+      fail($sformatf("host %0d: treq_ready high with every tag held", h));
+      break;
+    end
+    cycles(1);
+  end
+  if (s.handed_out != count_before) fail($sformatf("host %0d: a tag handed out while all were held", h));
+  foreach (s.reads[i]) s.reads[i].withhold = 1'b0;
+  s.completions_on = 1'b1;
+  s.in_order = 1'b0;
+endtask
+
 task automatic test_idle();
   bit [31:0] status;
+  bit [HOSTS-1:0] awake;
   longint start_edge;
   longint end_edge;
 
@@ -154,13 +234,32 @@ task automatic test_idle();
   reg_read(A_STATUS, status);
   if (status[3:0] != 4'hF) fail($sformatf("STATUS %08h before the idle window: a host still holds tags", status));
 
+  // every partition is asleep through the window
   start_edge = now_edge;
-  cycles(4250);
+  awake = '0;
+  for (int n = 0; n < 4250; n++) begin
+    for (int h = 0; h < HOSTS; h++) begin
+      if (treq_ready_of(h) && !awake[h])
+        fail($sformatf("host %0d: treq_ready high in the idle window, %0d cycles in", h, n));
+      awake[h] = awake[h] | treq_ready_of(h);
+    end
+    cycles(1);
+  end
   end_edge = now_edge;
   $display("FIGURE idle_start_ns %0.1f", edge_ns(start_edge));
   $display("FIGURE idle_end_ns %0.1f", edge_ns(end_edge));
   reg_read(A_STATUS, status);
   if (status[3:0] != 4'hF) fail($sformatf("STATUS %08h after the idle window", status));
+
+  // free counts around powers of two, on all hosts at once
+  set_code(FUNC_IDLE_UNTIMED, 15);
+  fork
+    idle_free_counts(0, FUNC_IDLE_UNTIMED);
+    idle_free_counts(1, FUNC_IDLE_UNTIMED);
+    idle_free_counts(2, FUNC_IDLE_UNTIMED);
+    idle_free_counts(3, FUNC_IDLE_UNTIMED);
+  join
+  complete_all(3000);
 endtask
 
 // random register accesses that leave the codes and timeouts in use alone
