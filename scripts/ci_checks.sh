@@ -23,7 +23,7 @@ step() {
 }
 
 # Function: lock, design, bench and mutants
-step top-function signoff run signoff/ctt_top.toml --only lock,design,bench,mutants --out build/ci/top -j "$cores"
+step top-function signoff run signoff/ctt_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top -j "$cores"
 step chan-function signoff run signoff/ctt_chan.toml --only lock,design,bench --out build/ci/chan -j "$cores"
 
 # Four-state reset check, and its self-test without a reset
