@@ -428,7 +428,7 @@ Floorplan
 
 The die is near 2.5:1 with the partitions in a row. Utilization is cells, taps and macros over the core, measured on the floorplan after the scan swap, and starts at 52% in the partitions. Channels between partitions are 10 um, have no rows and hold only top wiring. In ctt_chan, record bank A sits at the south-west corner (MY, pins facing east) and bank B at the south-east corner (R0, pins facing west), next to the matcher and the host pins between them. The wheel RAM sits at the north-west above bank A with its pins facing east, near the allocator and scanner. The free list and tag state sit in the lower middle by the treq pins, and the event queue and lookup registers by the north pins. In the top, replica N sits right above partition N, and the log sits at the middle by the AXI and event pins.
 
-The trial netlist sets the sizes. The partition's cells take 5,784 um2 after the scan swap and its memories 1,655 um2, so at 51.9% the partition is 116.86 x 133.11 um (a core of 112.54 x 128.79 um with 2.16 um margins). Its height follows from its width as h = 1.6 w - 54 um, which is what the 2.5:1 die, the 60 um and 6 um strips and the 10 um channels leave. The channels are 10.02 um, so that each partition's origin sits on the 0.048 um M5 track pitch and the top's pins share the partitions' tracks. The north strip is 59.94 um high, set by the 42 um memories, and the south strip 5.94 um. With the current partition the die is 497.50 x 198.99 um (2.50:1). The memories have 2.16 um halos, and a 5.4 um strip at 50% density along each memory's pin edge guides global placement. Pins are on M5 at a 0.192 um pitch, the south pins centred between the banks.
+The trial netlist sets the sizes. The partition's cells take 5,784 um2 after the scan swap and its memories 1,655 um2, so at 51.9% the partition is 116.86 x 133.11 um (a core of 112.54 x 128.79 um with 2.16 um margins). Its height follows from its width as h = 1.6 w - 54 um, which is what the 2.5:1 die, the 60 um and 6 um strips and the 10 um channels leave. The channels are 10.008 um, so that each partition's origin sits on the 0.048 um M5 track pitch and the top's pins share the partitions' tracks. The north strip is 59.94 um high, set by the 42 um memories, and the south strip 5.94 um. With the current partition the die is 497.45 x 198.99 um (2.50:1), and this outline is the goal on the die area from RTL freeze on. The memories have 2.16 um halos, and a 5.4 um strip at 50% density along each memory's pin edge guides global placement. Pins are on M5 at a 0.192 um pitch, the south pins centred between the banks.
 
 ctt_chan routes signals and supply on M1 to M5, with its supply pins on M5 straps. ctt_top routes on M1 to M7 and runs its M6 and M7 grid over the partitions, joining their M5 pins. The top is fed where the chip grid's M8 straps, at a 40 um pitch, cross its M7 straps. The 3% IR budget is split 1% to each partition and 2% to the top, since their drops add.
 
@@ -490,3 +490,8 @@ The flops that scale with TAGS are 10 per tag in the tag state and 8 per tag in 
      - 206,000 cells
 
 ASAP7 maps the 256-way selects of the tag state and the per-tag update logic into many small cells, which is most of the difference. TAGS can't be raised to come nearer the requirements' 512, because each record bank holds a copy of every record and has 256 rows, and no logic is added to reach a size. The specification's planned sizes (48,000 cells for the partition and 26,000 for the top) hold these counts within the 1.5 times that synthesis may reach.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 429dede, the last commit that changed rtl/. The first routed runs of both levels (runs/ctt_chan_route.rst, runs/ctt_top_final.rst) call for no RTL change. From here on an RTL change needs a reason from a report, a review or a failing test, and the die outline of 497.45 x 198.99 um (98,987 um2) stands beside the specification's limits.

@@ -10,10 +10,10 @@ CHAN_BUILD ?= build/ctt_chan
 TOP_BUILD ?= build/ctt_top
 CHAN_VIEWS ?= build/chan_views
 SIGNATURE ?= flow/scripts/signature.sh
-# The partition stage that the views come from. "provisional" gives an
-# abstract of the planned outline, for work on the top before the partition
-# has a floorplan.
-CHAN_VIEW_STAGE ?= 3_place
+# The partition stage that the views come from, the routed one unless set.
+# "provisional" gives an abstract of the planned outline, for work on the top
+# before the partition has a floorplan.
+CHAN_VIEW_STAGE ?= 6_final
 
 top_dont_use = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 top_openroad = TOP_BUILD=$(TOP_BUILD) CHAN_VIEWS=$(CHAN_VIEWS) CORES=$(CORES) $(OPENROAD) -exit -no_init -threads $(CORES)
@@ -125,9 +125,12 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/6_final.odb $(CHAN_GDS) flow/scripts/write_
 #   $(CHAN_BUILD)/final.gds: $(CHAN_BUILD)/6_final.odb flow/scripts/write_gds.py flow/scripts/gds.mk
 #   	$(call timed,$(CHAN_BUILD)/logs,gds,$(call write_gds,$(CHAN_BUILD)/final.def,ctt_chan,$(gds_platform)/lef/fakeram_256x64.lef $(gds_platform)/lef/fakeregfile_128x64.lef,,$@))
 
-# Layout picture of the placed top
+# Layout pictures of the placed and the routed top
 runs/ctt_top_place.png: $(TOP_BUILD)/3_place.odb flow/ctt_top/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=$@ $(top_openroad) flow/ctt_top/picture.tcl
+
+runs/ctt_top_final.png: $(TOP_BUILD)/6_final.odb flow/ctt_top/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=$@ PICTURE_DB=$(TOP_BUILD)/6_final.odb $(top_openroad) flow/ctt_top/picture.tcl
 
 .PHONY: top-synth chan-views top-floorplan top-gpl top-place top-cts top-route top-final top-gds top-picture top-early
 top-synth: $(TOP_BUILD)/synth.v
@@ -139,7 +142,7 @@ top-cts: $(TOP_BUILD)/4_cts.odb
 top-route: $(TOP_BUILD)/5_route.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/final.gds
-top-picture: runs/ctt_top_place.png
+top-picture: runs/ctt_top_place.png runs/ctt_top_final.png
 
 top-early: $(TOP_BUILD)/synth.v
 	signoff run signoff/ctt_top.toml --early $(TOP_BUILD)/synth.v --out build/early/top -j $(CORES)

@@ -1,6 +1,6 @@
-# Layout picture of the placed top: cells, memories and partitions, without the grid
+# Layout picture of the top: cells, memories and partitions, without the grid
 set build [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/ctt_top"}]
-read_db $build/3_place.odb
+read_db [expr {[info exists ::env(PICTURE_DB)] ? $::env(PICTURE_DB) : "$build/3_place.odb"}]
 
 # At 0.25 um a pixel every cell is still drawn
 save_image -resolution 0.25 \

@@ -33,9 +33,11 @@ report_stage_timing $build/reports/5_grt
 # kept only to show that nothing is there to repair
 check_antennas -report_file $build/reports/5_antenna.rpt
 
+# About fifty spacing markers on M5 and M6 by the partitions stay from the
+# eleventh iteration on, so the router stops at the twenty-fourth
 detailed_route \
   -output_drc $build/reports/5_route_drc.rpt \
-  -droute_end_iter 64 \
+  -droute_end_iter 24 \
   -verbose 1
 
 save_stage $build/5_route.odb
