@@ -46,3 +46,53 @@ One row per run that reached a stage. Figures are at SS with 5% OCV unless a row
      - not routed
      - not routed
      - 5,784 cells after the scan swap, 1,655 memories
+   * - ctt_chan_cts (runs/ctt_chan_cts.rst)
+     - ctt_chan
+     - 407a7d4 flow, 429dede RTL
+     - clock tree and hold repair, placement parasitics
+     - +8.4 (treq_phase); clk_core +32.7, clk_half +16.4, clk_qtr +10.1
+     - 0
+     - +0.9 at FF, fast corner alone
+     - not routed
+     - not routed
+     - 46,066 cells
+   * - ctt_chan_route, first sign-off (runs/ctt_chan_route.rst)
+     - ctt_chan
+     - 84df49c
+     - routed, fill, GDS; signoff run
+     - +0.3
+     - 0
+     - -5.6 at FF (blk_rst)
+     - none at global route
+     - 1 router marker; DRC deck clean
+     - 6,355 cells, die 15,555
+   * - ctt_chan_route, after the ECO (runs/ctt_chan_route.rst)
+     - ctt_chan
+     - 873a466
+     - ECO, fill, GDS; signoff run
+     - -21.7 (lookup_index to early_state)
+     - -0.035
+     - -5.1 at FF (scan_in[1])
+     - none
+     - 1 router marker; DRC deck clean
+     - 6,357 cells, die 15,555
+   * - ctt_top_route (runs/ctt_top_route.rst)
+     - ctt_top
+     - cdcd182 flow, views of the placed partition
+     - routed, fill, GDS with a stand-in partition
+     - -322.9 (treq_tag on the view, before the multicycle paths)
+     - -10.4
+     - -5.3 at FF (scan input)
+     - none
+     - 0
+     - top cells only
+   * - ctt_top_final (runs/ctt_top_final.rst)
+     - ctt_top
+     - ba6e4c7
+     - routed, fill, GDS; signoff run
+     - met on the partition's views; flat -21.7 (partition clk_core)
+     - 0 (flat -0.035 per partition)
+     - met; flat +1.7 at FF
+     - none
+     - 53 router markers
+     - die 98,987

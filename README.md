@@ -2,55 +2,76 @@
 
 A PCIe completion timeout and tag tracker for a four-host SmartNIC endpoint, in ASAP7 at 850 MHz. Each of four host-channel partitions (ctt_chan) hands out 256 10-bit tags to its host's DMA read engine, keeps a record per tag in two SRAM banks, matches completions against the records, passes a context per completion to the DMA write path six cycles after its header, and retires every tag exactly once, by its last completion or by a timeout on a timing wheel. The top (ctt_top) holds the per-function timeout codes, the event log and the AXI4-Lite registers. All clocks come from the one pin clk_root (850 MHz): clk_core and its 2:1 and 4:1 divided copies clk_half and clk_qtr are made by clock gates.
 
-![placed ctt_top](runs/ctt_top_place.png)
+![routed ctt_top with its four partitions](runs/ctt_top_final.png)
 
 The specification is doc/plan.rst, the ports and registers doc/interface.rst, and the review of the plan doc/design_review.rst.
 
 ## Status
 
-Not signed off. The RTL, the testbench, the Murphi models, the constraints of both levels and both modes, and the flows of both levels through detailed placement are in. Clock trees, routing, GDS, hand-off views and a whole `signoff` run at either level are not done yet, so most targets below have no figure. RTL freeze has not been declared.
+Not signed off. Both levels are built from RTL to GDS by the project's flow and judged by a whole `signoff run` in both modes; every miss stands in signoff/pending with its figure and cause. RTL freeze is declared: the RTL has not changed since commit 429dede, and a change now needs a reason from a report, a review or a failing test. The die outline is 497.45 x 198.99 um (2.50:1).
+
+Figures come from the whole sign-off runs of commit 873a466 (ctt_chan) and ba6e4c7 (ctt_top, same RTL and partition), on the databases that `make chan-gds` and `make top-gds` built, and from the project's own checks on the same layouts (build/checks). Records are in runs/.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained completions, core cycles per header and host | at most 2.0 | 1.98 | bench test=workload, commit 429dede |
-| context latency | at most 7 core cycles after the header | 6 edges after capture, every context | every bench run |
-| setup at SS, clk_core (1,176 ps, 35 ps uncertainty) | 0 ps | +54 ps placed, ideal clocks, estimate | runs/ctt_chan_place.rst |
-| setup at SS, clk_half and clk_qtr | 0 ps | +55 ps and +100 ps placed, ideal clocks | runs/ctt_chan_place.rst |
-| setup at SS, clk_root paths and ports of the partition | 0 ps | +37 ps (treq_phase) | runs/ctt_chan_place.rst |
-| setup and hold, shift mode | 0 ps | not run | |
-| hold at FF | 0 ps | not run after a clock tree | |
-| insertion delay clk_core, divided clocks | 595 ps, 715 ps | not run | |
-| skew per domain in a partition, across the block | 80 ps, 100 ps | not run | |
-| idle power against full load | at most 15% | not run | |
-| SLVT share of cells | at most 25% | 0 (the flow maps to RVT and LVT only) | flow/ctt_chan/config.mk |
-| starting utilization of the partition | 52% | 51.9% | runs/ctt_chan_place.rst |
-| channels between partitions | at most 12 um | 10.02 um | runs/ctt_top_place.rst |
-| outline | near 2.5:1 | 497.50 x 198.99 um (2.50:1) from the current partition; the top's placement used an earlier outline, 503.98 x 201.69 um | doc/plan.rst, runs/ctt_top_place.rst |
-| static IR drop | 1% partition, 2% top | not run | |
-| coverage of lines and branches | 90% | 100% (825 lines) and 100% (370 branches) | signoff coverage on ctt_top, commit 429dede |
-| mutants caught, all and control | 85%, 70% | 27 of 30, 18 of 20 | signoff mutants on ctt_top |
+| sustained completions, core cycles per header and host | at most 2.0 | 1.98 | signoff bench, test=workload |
+| setup at SS, ctt_chan alone, func | 0 ps | -21.7 ps, 2 endpoints in u_record_pipe (FF +57.8, TT +41.1) | signoff ctt_chan, runs/ctt_chan_route.rst |
+| hold, ctt_chan alone | 0 ps | -5.1 ps at FF on scan_in[1] (SS +23.8, TT +5.8) | signoff ctt_chan |
+| setup and hold at SS, TT and FF, ctt_top on the partition's views, both modes | 0 ps | met (36 of 36 items) | signoff ctt_top |
+| setup, flat (top and four partitions), func | 0 ps | SS -21.7 ps (each partition's clk_core, as alone), every other clock met; FF met | make flat-timing |
+| hold, flat, func | 0 ps | met at SS and FF (FF +1.7 ps at worst) | make flat-timing |
+| shift mode, flat | 0 ps | setup met; hold not judged (see below) | make flat-timing |
+| insertion delay from the partition pin, SS | clk_core 595 ps, divided 715 ps from the block pin | 393 ps clk_core, 386 clk_half, 389 clk_qtr inside ctt_chan; from the block pin 512.5 ps clk_core, 544.5 clk_half, 508.5 clk_qtr | make chan-clock-report, make clock-report |
+| skew per domain in a partition | 80 ps | 45 clk_core, 55 clk_half, 28 clk_qtr, 39 clk_root | make chan-clock-report |
+| skew across the block, between clocks at crossing registers | 100 ps | 83 ps at worst inside a partition (clk_root to clk_core); across the block clk_half misses: 137.2 ps spread, 112.5 ps from the top's clk_half registers to the partitions' | make chan-clock-report, make clock-report |
+| idle standard-cell power against full load | at most 15% | 4.25% at SS (0.69 mW against 16.17 mW) | make idle-power |
+| SLVT share of cells | at most 25% | 0% (19,087 LVT of 208,178 cells, flat) | make cell-share |
+| starting utilization of the partition | 52% | 51.9% (55.8% routed) | make floorplan-figures |
+| channels between partitions | at most 12 um | 10.008 um, no rows | make floorplan-figures |
+| static IR drop | 1% partition, 2% top | 0.23% partition; top met (signoff ir) | signoff ir |
+| DRC, LVS | clean | clean at both levels (LVS by trace; asap7 has no deck) | signoff drc, lvs |
+| routing | no marker | 1 marker in ctt_chan, 53 in ctt_top along the partitions' pin edge | signoff routing |
+| coverage of lines and branches | 90% | 100% and 100% at both levels | signoff coverage |
+| mutants caught, all and control | 85%, 70% | ctt_chan 26 of 30 and 18 of 20; ctt_top 27 of 30 and 18 of 20 (CI run) | signoff mutants |
+| scan shift through every chain | every chain | all twelve chains (two in ctt_chan alone, ten at the block pins) shift with the traced length and polarity | make scan-shift |
+| four-state reset simulation | no unknown control output | pass | make reset-x |
 
-Placed figures rest on typical-only SRAM views and placement parasitics, and are estimates.
+Figures that rest on the memories' typical-only views are estimates.
+
+## Open
+
+Each miss below stands in signoff/pending with its figure and cause.
+
+- ctt_chan misses setup at SS by 21.7 ps on two record-pipeline paths, which the ECO's slew repair lengthened, and hold at FF by 5.1 ps on one scan input. Its router leaves one M4 spacing marker by record bank A. Its `rtl` check can't pair 105 registers and 26 memory pins, because synthesis keeps a register array as whole words and merges equal registers (equivalence and gate simulation pass). A second ECO round and register names kept in synthesis are the next work. The partition's sign-off run says FAIL rather than OPEN, since signoff/pending was written after the run had started; every failed item of that run is now listed.
+- ctt_top misses clock slew at one register, leaves scan_out[9:2] unconstrained (the partition's views carry no shift-mode arcs), and its router leaves 53 spacing markers between its VDD straps and the wires to the partitions' north pins. Its `levels` check can't pass until the partition's run does.
+- Across the block, the top's clk_half registers spread over 98 ps, so clk_half skew is 137 ps and the top-to-partition clk_half crossings 112.5 ps, against 100.
+- The top's layout was built on the partition's views from before its ECO; sign-off timed it on the views after the ECO.
+- Shift-mode hold in flat timing and the shift-mode clock figures are not judged: with test_mode held at 1, OpenSTA gives every gated clock 0 ps of source latency (150 to 330 ps missing), and the own scripts stop on it. signoff's shift timing runs on the same timer and was not checked against this.
+- Surviving mutants (answered by equivalence or out of reach of a short run): ctt_chan 3, 12, 13, 21, 92, 109; ctt_top as listed in the CI run.
 
 ## Tools
 
-The installed `signoff` command is the project's sign-off and is required. So are OpenROAD-flow-scripts (in $FLOW_HOME), OpenROAD, Yosys, Verilator, Icarus Verilog and KLayout. `make model` also needs rumur (Debian package rumur).
+The installed `signoff` command is the project's sign-off and is required. So are OpenROAD-flow-scripts (in $FLOW_HOME), OpenROAD and its `sta`, Yosys, Verilator, Icarus Verilog and KLayout (with its Python module in $PYTHON_EXE). `make model` also needs rumur (Debian package rumur).
 
 ## Test
 
     bash .ci/run
 
-runs `make ci`: the function checks of both levels (lock, design, bench, and mutants at the top), the four-state reset simulation and its self-test, the partition through global placement and scan stitch with its constraint and floorplan checks and their self-test, the early constraint checks of both levels, and the top's synthesis. It took 30 minutes on 6 cores in a clean clone with an empty HOME, most of it in the mutants (16 minutes) and the partition's placement (9 minutes).
+runs `make ci`: the function checks of both levels (lock, design, bench, coverage and mutants at the top), the four-state reset simulation and its self-test, the partition through global placement and scan stitch with its constraint and floorplan checks and their self-test, the early constraint checks of both levels, and the top's synthesis. In a clean clone with an empty HOME and no flow variables set it took 33 minutes on a loaded 15-core machine, most of it in the top's coverage and mutants (17 minutes) and the partition's placement (11 minutes).
 
 ## Build
 
 | target | what it makes |
 |---|---|
 | make chan-synth, chan-floorplan, chan-gpl, chan-place | the partition, stage by stage, in build/ctt_chan |
-| make chan-views | the partition's LEF and Liberty views for the top |
-| make top-synth, top-floorplan, top-gpl, top-place | the top, stage by stage, in build/ctt_top |
+| make chan-cts, chan-hold, chan-grt, chan-route, chan-eco, chan-final, chan-gds | clock tree, hold repair at the fast corner, global and detailed routing, the ECO on the routed database, fill, and the partition's GDS |
+| make chan-views | the partition's LEF and its Liberty at the slow, typical and fast corners, each corner in a session of its own |
+| make top-synth, top-floorplan, top-gpl, top-place, top-cts, top-route, top-final, top-gds | the top, stage by stage, in build/ctt_top |
+| make signoff | both levels from the checkout to GDS, `signoff run` at each level, and the checks below (hours) |
+| make flat-timing, clock-report | flat timing of the top with the four partitions, both modes at SS and FF; insertion, skew and crossing-register arrivals |
+| make idle-power, scan-shift, cell-share, floorplan-figures, reset-x | idle power against the workload's, a shift through every chain, the SLVT share, utilization and channel widths, the four-state reset simulation |
+| make own-checks-selftest, flat-timing-selftest, clock-report-selftest, reset-x-selftest | each own check run once on a bad input, where it must fail |
 | make bench, bench-chan, mutants | the sign-off function checks |
-| make reset-x | the four-state reset simulation |
 | make model | the Murphi models (outside CI) |
 
-A stage is redone when the content of its inputs changes. build/ can be a link to a cache folder.
+A stage is redone when the content of its inputs changes. build/ can be a link to a cache folder. The hand-off views are build/ctt_top/final.gds with build/ctt_chan/final.gds, the partition's views in build/chan_views, the netlists and DEF beside each level's final database, and the constraints in constraints/ for both modes.
