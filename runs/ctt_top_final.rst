@@ -40,6 +40,8 @@ Results
      - 88.7 ps partition to top clk_half, 112.5 ps top to partition clk_half, every partition pair under 74 ps
    * - scan shift
      - every chain at the block pins passes
+   * - sign-off, other checks
+     - DRC 14 markers at the router's markers (M5.S.2, M6.S.1), LVS clean, IR drop 1.93%, power 125.7 mW, mutants 27 of 30 and 18 of 20, coverage 100% of lines and branches, rtl and equivalence proved; verdict FAIL on routing, drc, clocks, constrained and levels
 
 Not checked
 -----------

@@ -21,18 +21,18 @@ Figures come from the whole sign-off runs of commit 873a466 (ctt_chan) and ba6e4
 | setup, flat (top and four partitions), func | 0 ps | SS -21.7 ps (each partition's clk_core, as alone), every other clock met; FF met | make flat-timing |
 | hold, flat, func | 0 ps | met at SS and FF (FF +1.7 ps at worst) | make flat-timing |
 | shift mode, flat | 0 ps | setup met; hold not judged (see below) | make flat-timing |
-| insertion delay from the partition pin, SS | clk_core 595 ps, divided 715 ps from the block pin | 393 ps clk_core, 386 clk_half, 389 clk_qtr inside ctt_chan; from the block pin 512.5 ps clk_core, 544.5 clk_half, 508.5 clk_qtr | make chan-clock-report, make clock-report |
+| insertion delay from the block pin, SS | clk_core 595 ps, divided clocks 715 ps | 512.5 ps clk_core, 544.5 clk_half, 508.5 clk_qtr (393, 386 and 389 of them inside ctt_chan) | make chan-clock-report, make clock-report |
 | skew per domain in a partition | 80 ps | 45 clk_core, 55 clk_half, 28 clk_qtr, 39 clk_root | make chan-clock-report |
 | skew across the block, between clocks at crossing registers | 100 ps | 83 ps at worst inside a partition (clk_root to clk_core); across the block clk_half misses: 137.2 ps spread, 112.5 ps from the top's clk_half registers to the partitions' | make chan-clock-report, make clock-report |
 | idle standard-cell power against full load | at most 15% | 4.25% at SS (0.69 mW against 16.17 mW) | make idle-power |
 | SLVT share of cells | at most 25% | 0% (19,087 LVT of 208,178 cells, flat) | make cell-share |
 | starting utilization of the partition | 52% | 51.9% (55.8% routed) | make floorplan-figures |
 | channels between partitions | at most 12 um | 10.008 um, no rows | make floorplan-figures |
-| static IR drop | 1% partition, 2% top | 0.23% partition; top met (signoff ir) | signoff ir |
-| DRC, LVS | clean | clean at both levels (LVS by trace; asap7 has no deck) | signoff drc, lvs |
+| static IR drop | 1% partition, 2% top | 0.23% partition, 1.93% top | signoff ir |
+| DRC, LVS | clean | ctt_chan clean; ctt_top LVS clean, DRC 14 markers (M5.S.2, M6.S.1) at the router's markers by the partitions' pin edge (LVS by trace, since asap7 has no deck) | signoff drc, lvs |
 | routing | no marker | 1 marker in ctt_chan, 53 in ctt_top along the partitions' pin edge | signoff routing |
 | coverage of lines and branches | 90% | 100% and 100% at both levels | signoff coverage |
-| mutants caught, all and control | 85%, 70% | ctt_chan 26 of 30 and 18 of 20; ctt_top 27 of 30 and 18 of 20 (CI run) | signoff mutants |
+| mutants caught, all and control | 85%, 70% | ctt_chan 26 of 30 and 18 of 20; ctt_top 27 of 30 and 18 of 20 | signoff mutants |
 | scan shift through every chain | every chain | all twelve chains (two in ctt_chan alone, ten at the block pins) shift with the traced length and polarity | make scan-shift |
 | four-state reset simulation | no unknown control output | pass | make reset-x |
 
@@ -42,12 +42,12 @@ Figures that rest on the memories' typical-only views are estimates.
 
 Each miss below stands in signoff/pending with its figure and cause.
 
-- ctt_chan misses setup at SS by 21.7 ps on two record-pipeline paths, which the ECO's slew repair lengthened, and hold at FF by 5.1 ps on one scan input. Its router leaves one M4 spacing marker by record bank A. Its `rtl` check can't pair 105 registers and 26 memory pins, because synthesis keeps a register array as whole words and merges equal registers (equivalence and gate simulation pass). A second ECO round and register names kept in synthesis are the next work. The partition's sign-off run says FAIL rather than OPEN, since signoff/pending was written after the run had started; every failed item of that run is now listed.
-- ctt_top misses clock slew at one register, leaves scan_out[9:2] unconstrained (the partition's views carry no shift-mode arcs), and its router leaves 53 spacing markers between its VDD straps and the wires to the partitions' north pins. Its `levels` check can't pass until the partition's run does.
+- ctt_chan misses setup at SS by 21.7 ps on two record-pipeline paths, which the ECO's slew repair lengthened, and hold at FF by 5.1 ps on one scan input. Its router leaves one M4 spacing marker by record bank A. Its `rtl` check can't pair 105 registers and 26 memory pins, because synthesis keeps a register array as whole words and merges equal registers (equivalence and gate simulation pass). A second ECO round and register names kept in synthesis are the next work.
+- ctt_top misses clock slew at one register, leaves scan_out[9:2] unconstrained (the partition's views carry no shift-mode arcs), and its router leaves 53 spacing markers between its VDD straps and the wires to the partitions' north pins. Its deck finds 14 spacing markers at the same places. Its `levels` check can't pass until the partition's run does. Both runs say FAIL rather than OPEN, since signoff/pending was completed after they had started; every failed item of both runs is now listed.
 - Across the block, the top's clk_half registers spread over 98 ps, so clk_half skew is 137 ps and the top-to-partition clk_half crossings 112.5 ps, against 100.
 - The top's layout was built on the partition's views from before its ECO; sign-off timed it on the views after the ECO.
 - Shift-mode hold in flat timing and the shift-mode clock figures are not judged: with test_mode held at 1, OpenSTA gives every gated clock 0 ps of source latency (150 to 330 ps missing), and the own scripts stop on it. signoff's shift timing runs on the same timer and was not checked against this.
-- Surviving mutants (answered by equivalence or out of reach of a short run): ctt_chan 3, 12, 13, 21, 92, 109; ctt_top as listed in the CI run.
+- Surviving mutants (answered by equivalence or out of reach of a short run): ctt_chan 3, 12, 13, 21, 92, 109; ctt_top three of 30, listed in its run's report.
 
 ## Tools
 
