@@ -428,9 +428,9 @@ Floorplan
 
 The die is near 2.5:1 with the partitions in a row. Utilization is cells, taps and macros over the core, measured on the floorplan after the scan swap, and starts at 52% in the partitions. Channels between partitions are 10 um, have no rows and hold only top wiring. In ctt_chan, record bank A sits at the south-west corner (MY, pins facing east) and bank B at the south-east corner (R0, pins facing west), next to the matcher and the host pins between them. The wheel RAM sits at the north-west above bank A with its pins facing east, near the allocator and scanner. The free list and tag state sit in the lower middle by the treq pins, and the event queue and lookup registers by the north pins. In the top, replica N sits right above partition N, and the log sits at the middle by the AXI and event pins.
 
-The trial netlist sets the sizes. The partition's cells take 5,784 um2 after the scan swap and its memories 1,655 um2, so at 51.9% the partition is 116.86 x 133.11 um (a core of 112.54 x 128.79 um with 2.16 um margins). Its height follows from its width as h = 1.6 w - 54 um, which is what the 2.5:1 die, the 60 um and 6 um strips and the 10 um channels leave. The channels are 10.008 um, so that each partition's origin sits on the 0.048 um M5 track pitch and the top's pins share the partitions' tracks. The north strip is 59.94 um high, set by the 42 um memories, and the south strip 5.94 um. With the current partition the die is 497.45 x 198.99 um (2.50:1), and this outline is the goal on the die area from RTL freeze on. The memories have 2.16 um halos, and a 5.4 um strip at 50% density along each memory's pin edge guides global placement. Pins are on M5 at a 0.192 um pitch, the south pins centred between the banks.
+The trial netlist sets the sizes. The partition's cells take 5,784 um2 after the scan swap and its memories 1,655 um2, so at 51.9% the partition is 116.86 x 133.11 um (a core of 112.54 x 128.79 um with 2.16 um margins). Its height follows from its width as h = 1.6 w - 54 um, which is what the 2.5:1 die, the 60 um and 6 um strips and the 10 um channels leave. The channels are 10.008 um, so that each partition's origin sits on the 0.048 um M5 track pitch and the top's pins share the partitions' tracks. The north strip is 59.94 um high, set by the 42 um memories, and the south strip 5.94 um. With the current partition the die is 497.45 x 198.99 um (2.50:1). This outline is frozen since RTL freeze and is the goal on the die area (at most 15,560 um2 a partition and 99,000 um2 for the die): the floorplan scripts give the partition's core as 2,084 sites by 477 rows and the die's dimensions as fixed numbers, and the utilization and channel widths are measured figures of the floorplan check. The memories have 2.16 um halos, and a 5.4 um strip at 50% density along each memory's pin edge guides global placement. Pins are on M5 at a 0.192 um pitch, the south pins centred between the banks.
 
-ctt_chan routes signals and supply on M1 to M5, with its supply pins on M5 straps. ctt_top routes on M1 to M7 and runs its M6 and M7 grid over the partitions, joining their M5 pins. The top is fed where the chip grid's M8 straps, at a 40 um pitch, cross its M7 straps. The 3% IR budget is split 1% to each partition and 2% to the top, since their drops add.
+ctt_chan routes signals and supply on M1 to M5, with its supply pins on M5 straps. ctt_top routes on M1 to M7 and runs its M6 and M7 grid over the partitions, joining their M5 pins. The top is fed where the chip grid's M8 straps, at a 40 um pitch, cross its M7 straps. The 3% IR budget is split 0.5% to each partition and 2.5% to the top, since their drops add. The partition's own grid drops about 0.2% at its workload, so most of the budget goes to the top's longer path from the M7 straps.
 
 Modes and test
 --------------
@@ -460,7 +460,7 @@ Budgets and risks
    * - idle standard-cell power
      - at most 15% of full load; only clk_root to the gates, the clk_qtr logic and the top's clk_half tree toggle
    * - IR drop
-     - 1% partition, 2% top, at the requirements' macro powers
+     - 0.5% partition, 2.5% top, at the requirements' macro powers
 
 The known risks are the one-cycle byte-count update with forwarding, the clk_half lookups between gates about 170 um apart, and the root gates under the insertion cap. To these we add the balance of three subtrees in each partition against derated skew limits.
 

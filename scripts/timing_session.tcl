@@ -70,6 +70,26 @@ foreach path $inputs {
   }
 }
 
+# The kit's ICG arcs from CLK to GCLK carry the condition ENA + !ENA * SE.
+# With SE held at 1 (test_mode in shift) the timer passes no rising edge
+# through them and the gated registers lose their source latency, so the
+# sequential views are read from a run-time copy without that condition.
+proc icg_unconditioned {path} {
+  global out
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set count [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
+  if {$count == 0} {
+    stop_session $::session_key "no ICG arc condition found in $path"
+  }
+  set copy $out/[file tail $path]
+  set file [open $copy w]
+  puts -nonewline $file $text
+  close $file
+  return $copy
+}
+
 # Libraries of the one corner
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach flavor {RVT LVT SLVT} {
@@ -77,7 +97,7 @@ foreach flavor {RVT LVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_211120.lib.gz
   }
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavor}_${corner}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
+  read_liberty [icg_unconditioned $lib_dir/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib]
 }
 # The memories have one typical view, which the constraints derate
 foreach macro {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64} {

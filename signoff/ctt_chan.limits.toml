@@ -3,8 +3,9 @@ kind = "block"
 kit = "asap7"
 cells = 48000
 
+# Static IR drop of 3% per rail, shared between the levels since their drops add
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 0.5
 
 [routing]
 top_layer = "M5"
@@ -49,3 +50,8 @@ uncertainty_ns = [0.008, 0.035]
 [[goal]]
 figure = "bench_cycles_per_completion"
 max = 2.0
+
+# Partition outline at RTL freeze: 116.86 x 133.11 um, from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 15560.0

@@ -3,8 +3,9 @@ kind = "block"
 kit = "asap7"
 cells = 26000
 
+# Static IR drop of 3% per rail, shared between the levels since their drops add
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 2.5
 
 [routing]
 top_layer = "M7"
@@ -85,3 +86,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_cycles_per_completion"
 max = 2.0
+
+# Block outline at RTL freeze: 497.45 x 198.99 um (2.5:1), four partitions at 52%
+# starting utilization, three 10 um channels, the memory strip in the north
+[[goal]]
+figure = "die_area_um2"
+max = 99000.0

@@ -27,29 +27,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Outline: solve (width - 2 margin)(height - 2 margin) = core area, with the
-# height tied to the width by the row of partitions on the die. Taps stand in
-# a checkerboard (one per two tap distances in a row) with an end cap at both
-# ends of every row, so their share is found after a first solution.
-proc die_width_for {core_area} {
-  global die_height_per_width die_height_offset core_margin
-  set a $die_height_per_width
-  set b [expr {$die_height_offset - 2 * $core_margin - 2 * $core_margin * $a}]
-  set c [expr {-2 * $core_margin * ($die_height_offset - 2 * $core_margin) - $core_area}]
-  return [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
-}
-
+# Outline, frozen since RTL freeze: 2,084 sites by 477 rows of core inside
+# the margin, 116.86 x 133.11 um. The plan derives it from 52% utilization
+# and the row of partitions on the 2.5:1 die.
 set tap [[ord::get_db] findMaster $tap_master]
 set tap_width [microns [$tap getWidth]]
 set row_height [microns [$tap getHeight]]
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-set first_width [expr {[die_width_for $core_target] - 2 * $core_margin}]
-set tap_share [expr {$tap_width / (2.0 * $tap_distance) + 2 * $tap_width / $first_width}]
-set core_target [expr {($cell_area + $macro_area) / ($core_utilization - $tap_share)}]
-set die_width [die_width_for $core_target]
 set site_width 0.054
-set core_width [expr {ceil(($die_width - 2 * $core_margin) / $site_width) * $site_width}]
-set core_height [expr {ceil(($die_height_per_width * $die_width + $die_height_offset - 2 * $core_margin) / $row_height) * $row_height}]
+set core_width [expr {2084 * $site_width}]
+set core_height [expr {477 * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2 after scan swap, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \

@@ -28,7 +28,7 @@ Figures come from the whole sign-off runs of commit 873a466 (ctt_chan) and ba6e4
 | SLVT share of cells | at most 25% | 0% (19,087 LVT of 208,178 cells, flat) | make cell-share |
 | starting utilization of the partition | 52% | 51.9% (55.8% routed) | make floorplan-figures |
 | channels between partitions | at most 12 um | 10.008 um, no rows | make floorplan-figures |
-| static IR drop | 1% partition, 2% top | 0.23% partition, 1.93% top | signoff ir |
+| static IR drop | 0.5% partition, 2.5% top | 0.23% partition, 1.93% top | signoff ir |
 | DRC, LVS | clean | ctt_chan clean; ctt_top LVS clean, DRC 14 markers (M5.S.2, M6.S.1) at the router's markers by the partitions' pin edge (LVS by trace, since asap7 has no deck) | signoff drc, lvs |
 | routing | no marker | 1 marker in ctt_chan, 53 in ctt_top along the partitions' pin edge | signoff routing |
 | coverage of lines and branches | 90% | 100% and 100% at both levels | signoff coverage |
