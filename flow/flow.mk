@@ -75,7 +75,8 @@ $(CHAN_BUILD)/5_eco_hold.txt: $(CHAN_BUILD)/5_eco_hold.sig
 
 $(CHAN_BUILD)/5_eco.sig: $(CHAN_BUILD)/5_eco_hold.txt
 $(eval $(call chan_stage,5_eco,eco,$(CHAN_BUILD)/5_route.odb,$(CHAN_BUILD)/5_eco_hold.txt))
-$(eval $(call chan_stage,6_final,final,$(CHAN_BUILD)/5_eco.odb,flow/scripts/extraction.tcl))
+$(eval $(call chan_stage,5_eco2,eco_timing,$(CHAN_BUILD)/5_eco.odb,flow/ctt_chan/eco_hold_list.tcl flow/scripts/extraction.tcl))
+$(eval $(call chan_stage,6_final,final,$(CHAN_BUILD)/5_eco2.odb,flow/scripts/extraction.tcl))
 
 # GDS of the routed partition
 include flow/scripts/gds.mk
@@ -91,7 +92,7 @@ chan-cts: $(CHAN_BUILD)/4_cts.odb
 chan-hold: $(CHAN_BUILD)/4_hold.odb
 chan-grt: $(CHAN_BUILD)/5_grt.odb
 chan-route: $(CHAN_BUILD)/5_route.odb
-chan-eco: $(CHAN_BUILD)/5_eco.odb
+chan-eco: $(CHAN_BUILD)/5_eco2.odb
 chan-final: $(CHAN_BUILD)/6_final.odb
 chan-gds: $(CHAN_BUILD)/final.gds
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that reached a stage. Figures are at SS with 5% OCV unless a row says otherwise. Each run that decided something has a record of its own in this folder.
+One row per run that reached a stage. Figures are at SS with 5% OCV unless a row says otherwise. Areas are in um2 and count standard cells without taps, fill and decap. Each run that decided something has a record of its own in this folder.
 
 .. list-table::
    :header-rows: 1
@@ -15,7 +15,7 @@ One row per run that reached a stage. Figures are at SS with 5% OCV unless a row
      - hold WNS (ps)
      - overflow
      - DRC
-     - area (um2)
+     - area (um2): standard cells, memories, die
    * - ctt_chan_place (runs/ctt_chan_place.rst)
      - ctt_chan
      - f920f0f
@@ -25,7 +25,7 @@ One row per run that reached a stage. Figures are at SS with 5% OCV unless a row
      - not read
      - not routed
      - not routed
-     - 5,806 cells after the scan swap, 1,655 memories
+     - 5,806 after the scan swap, 1,685, not recorded
    * - ctt_top_place (runs/ctt_top_place.rst)
      - ctt_top
      - f920f0f
@@ -35,7 +35,7 @@ One row per run that reached a stage. Figures are at SS with 5% OCV unless a row
      - +18.1 at FF
      - not routed
      - not routed
-     - 2,699 top cells, 2,064 memories
+     - 2,699 (top cells only), 2,064, not recorded
    * - ctt_chan_place, second pass (runs/ctt_chan_place.rst)
      - ctt_chan
      - 429dede
@@ -45,7 +45,7 @@ One row per run that reached a stage. Figures are at SS with 5% OCV unless a row
      - not read
      - not routed
      - not routed
-     - 5,784 cells after the scan swap, 1,655 memories
+     - 5,784 after the scan swap, 1,685, 15,555
    * - ctt_chan_cts (runs/ctt_chan_cts.rst)
      - ctt_chan
      - 407a7d4 flow, 429dede RTL
@@ -55,7 +55,7 @@ One row per run that reached a stage. Figures are at SS with 5% OCV unless a row
      - +0.9 at FF, fast corner alone
      - not routed
      - not routed
-     - 46,066 cells
+     - 6,335, 1,685, 15,555
    * - ctt_chan_route, first sign-off (runs/ctt_chan_route.rst)
      - ctt_chan
      - 84df49c
@@ -65,7 +65,7 @@ One row per run that reached a stage. Figures are at SS with 5% OCV unless a row
      - -5.6 at FF (blk_rst)
      - none at global route
      - 1 router marker; DRC deck clean
-     - 6,355 cells, die 15,555
+     - 6,355, 1,685, 15,555
    * - ctt_chan_route, after the ECO (runs/ctt_chan_route.rst)
      - ctt_chan
      - 873a466
@@ -75,7 +75,17 @@ One row per run that reached a stage. Figures are at SS with 5% OCV unless a row
      - -5.1 at FF (scan_in[1])
      - none
      - 1 router marker; DRC deck clean
-     - 6,357 cells, die 15,555
+     - 6,357, 1,685, 15,555
+   * - ctt_chan_eco (runs/ctt_chan_eco.rst)
+     - ctt_chan
+     - this record's commit, layout of 873a466 to 5_route
+     - second ECO round, fill, GDS; flow's extraction
+     - +11.7 (clk_root); clk_core +26.4, clk_half +16.2, clk_qtr +34.8
+     - 0
+     - +8.1 at FF, fast corner alone
+     - none
+     - 1 router marker
+     - 6,358, 1,685, 15,555
    * - ctt_top_route (runs/ctt_top_route.rst)
      - ctt_top
      - cdcd182 flow, views of the placed partition
@@ -85,7 +95,7 @@ One row per run that reached a stage. Figures are at SS with 5% OCV unless a row
      - -5.3 at FF (scan input)
      - none
      - 0
-     - top cells only
+     - not recorded
    * - ctt_top_final (runs/ctt_top_final.rst)
      - ctt_top
      - ba6e4c7
@@ -95,4 +105,4 @@ One row per run that reached a stage. Figures are at SS with 5% OCV unless a row
      - met; flat +1.7 at FF
      - none
      - 53 router markers
-     - die 98,987
+     - 3,241 (top cells only), 2,106, 98,987

@@ -5,19 +5,24 @@ set lib_corners fast
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/../scripts/extraction.tcl
 
-load_stage $build/5_route.odb $sdc_func
+# The routed stage to list, 5_route unless ECO_STAGE names another
+set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "5_route"}]
+set list_file [expr {[info exists ::env(ECO_LIST)] ? $::env(ECO_LIST) : "$build/5_eco_hold.txt"}]
+
+load_stage $build/$stage.odb $sdc_func
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
+
+# The parasitics serve the ECO session too. The constraints are read after
+# them, since the port budgets count from clock arrivals that they change.
+extract_routed $build/$stage.spef
 read_sdc $sdc_func
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
-# The parasitics serve the ECO session too
-extract_routed $build/5_route.spef
-
 # Each endpoint with less than the margin of hold slack, with its shortfall
-set eco_hold_margin 5.0
-set list [open $build/5_eco_hold.txt.tmp w]
+set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5.0}]
+set list [open $list_file.tmp w]
 set count 0
 foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $eco_hold_margin] {
   set slack [sta::time_sta_ui [$path_end slack]]
@@ -25,5 +30,10 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -en
   incr count
 }
 close $list
-file rename -force $build/5_eco_hold.txt.tmp $build/5_eco_hold.txt
+file rename -force $list_file.tmp $list_file
 puts "hold: $count endpoints under $eco_hold_margin ps"
+
+# Worst hold slack in both modes, for the ECO's check against its input
+set worst [open $list_file.wns w]
+puts $worst [format "%.1f" [sta::worst_slack -min]]
+close $worst

@@ -2,7 +2,7 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/../scripts/extraction.tcl
 
-load_stage $build/5_eco.odb $sdc_func
+load_stage $build/5_eco2.odb $sdc_func
 
 # The filler of each flavor goes next to cells of its own implant
 filler_placement [concat $filler_cells [string map {_75t_R _75t_L} $filler_cells]]
