@@ -7,8 +7,8 @@ set -u
 cd "$(dirname "$0")/.."
 cores="${CORES:-8}"
 log=build/signoff_all
+rm -f "$log"/*.failed
 mkdir -p "$log"
-failed=()
 
 step() {
   local name="$1"
@@ -20,14 +20,21 @@ step() {
   else
     tail -n 5 "$log/$name.log"
     echo "== $name: FAILED after $(( $(date +%s) - start )) s, see $log/$name.log"
-    failed+=("$name")
+    touch "$log/$name.failed"
   fi
 }
 
 step chan_layout make chan-final chan-gds CORES="$cores"
-step chan_signoff signoff run signoff/ctt_chan.toml -j "$cores"
-step chan_views make chan-views CHAN_VIEW_STAGE=6_final CORES="$cores"
-step top_layout make top-final top-gds CORES="$cores"
+
+# The partition's sign-off runs beside the top's layout, which needs only
+# its views and GDS. The top's sign-off reads the partition's verdict, so it
+# waits for both.
+step chan_signoff signoff run signoff/ctt_chan.toml -j "$cores" &
+{
+  step chan_views make chan-views CHAN_VIEW_STAGE=6_final CORES="$cores"
+  step top_layout make top-final top-gds CORES="$cores"
+} &
+wait
 step top_signoff signoff run signoff/ctt_top.toml -j "$cores"
 step flat_timing make flat-timing
 step clock_report make clock-report
@@ -41,6 +48,10 @@ for config in signoff/ctt_chan.toml signoff/ctt_top.toml; do
   name=$(basename "$config" .toml)
   level=${name#ctt_}
   printf '%s: %s\n' "$name" "$(grep -o 'SIGNOFF [A-Z]*' "$log/${level}_signoff.log" | tail -n 1 || echo 'no verdict')"
+done
+failed=()
+for marker in "$log"/*.failed; do
+  [ -e "$marker" ] && failed+=("$(basename "$marker" .failed)")
 done
 if [ ${#failed[@]} -gt 0 ]; then
   echo "failed: ${failed[*]}"
