@@ -20,11 +20,15 @@ set chan [[ord::get_db] findMaster $chan_master]
 set partition_width [microns [$chan getWidth]]
 set partition_height [microns [$chan getHeight]]
 
-# Outline: four partitions and three channels wide; the partitions and the
-# two strips high
-set partition_pitch [expr {ceil(($partition_width + $channel_width) / $partition_grid - 1e-6) * $partition_grid}]
+# Outline, frozen since RTL freeze: four partitions and three channels wide
+# (the partition pitch is 2,643 M5 tracks, the die 9,212 sites), the
+# partitions and the two strips high. The plan derives it.
+if {abs($partition_width - 116.856) > 1e-6 || abs($partition_height - 133.11) > 1e-6} {
+  error "partition outline $partition_width x $partition_height um, frozen at 116.856 x 133.11 um"
+}
+set partition_pitch [expr {2643 * $partition_grid}]
 set channel [expr {$partition_pitch - $partition_width}]
-set die_width [expr {ceil((3 * $partition_pitch + $partition_width) / $site_width - 1e-6) * $site_width}]
+set die_width [expr {9212 * $site_width}]
 set die_height [expr {$south_strip + $partition_height + $north_strip}]
 set band_bottom $south_strip
 set band_top [expr {$south_strip + $partition_height}]
