@@ -1,0 +1,355 @@
+# Port timing of a level's Liberty view against flat timing of its routed
+# netlists: sta -no_init -exit scripts/view_check.tcl with LEVEL, SIDE (flat
+# or view), MODE, CORNER, CHAN_OUT, TOP_OUT, SEQ_LIBS, FLOW_HOME and OUT in
+# the environment, VIEW (the model) for the view side, TOLERANCE in ps
+# (default 10). The flat side writes OUT/flat.txt, and the view side
+# compares against it.
+
+set level $::env(LEVEL)
+set side $::env(SIDE)
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set out $::env(OUT)
+set tolerance [expr {[info exists ::env(TOLERANCE)] ? double($::env(TOLERANCE)) : 10.0}]
+file mkdir $out
+
+if {$level ni {ctt_chan ctt_top} || $side ni {flat view} || $mode ni {func shift} || $corner ni {SS TT FF}} {
+  error "LEVEL must be ctt_chan or ctt_top, SIDE flat or view, MODE func or shift, CORNER SS, TT or FF"
+}
+
+set summary_lines {}
+set failures 0
+
+proc figure {label value limit verdict} {
+  global summary_lines failures
+  if {$verdict eq "FAIL"} {
+    incr failures
+  }
+  lappend summary_lines [format "%-12s %-52s %12s %14s  %s" view_check $label $value $limit $verdict]
+}
+
+proc finish {} {
+  global summary_lines out side
+  set file [open $out/summary.$side.txt w]
+  puts $file [join $summary_lines \n]
+  close $file
+  puts [join $summary_lines \n]
+}
+
+proc stop_check {reason} {
+  global level mode corner
+  figure "$level $mode $corner" $reason - FAIL
+  finish
+  puts "FAIL view check: $reason"
+  exit 1
+}
+
+proc ps {seconds} {
+  return [expr {$seconds * 1e12}]
+}
+
+# Libraries of the one corner
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set chan_netlist $::env(CHAN_OUT)/layout/final.v
+set top_netlist $::env(TOP_OUT)/layout/final.v
+set level_netlist [expr {$level eq "ctt_top" ? $top_netlist : $chan_netlist}]
+set inputs [list $level_netlist]
+if {$side eq "flat"} {
+  lappend inputs $chan_netlist $::env(CHAN_OUT)/parasitics/$corner.spef
+  if {$level eq "ctt_top"} {
+    lappend inputs $::env(TOP_OUT)/parasitics/$corner.spef
+  }
+  foreach flavor {RVT LVT SLVT} {
+    lappend inputs $::env(SEQ_LIBS)/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
+  }
+} else {
+  lappend inputs $::env(VIEW) $out/flat.txt
+}
+foreach path $inputs {
+  if {![file exists $path]} {
+    stop_check "missing input $path"
+  }
+}
+
+suppress_msg 1212
+set load_log $out/load.$side.log
+log_begin $load_log
+set read_error [catch {
+  if {$side eq "flat"} {
+    # The SEQ files are the run-time copies of scripts/icg_liberty.sh, so a
+    # clock gate held open by test_mode passes its rising edge
+    foreach flavor {RVT LVT SLVT} {
+      foreach group {AO OA SIMPLE} {
+        read_liberty $lib_dir/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_211120.lib.gz
+      }
+      read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavor}_${corner}_nldm_220122.lib.gz
+      read_liberty $::env(SEQ_LIBS)/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
+    }
+    foreach macro {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64} {
+      read_liberty $lib_dir/$macro.lib
+    }
+    read_verilog $chan_netlist
+    if {$level eq "ctt_top"} {
+      read_verilog $top_netlist
+    }
+    link_design $level
+    if {$level eq "ctt_top"} {
+      read_spef $::env(TOP_OUT)/parasitics/$corner.spef
+      foreach partition [get_cells -filter "ref_name == ctt_chan" *] {
+        read_spef -path [get_full_name $partition] $::env(CHAN_OUT)/parasitics/$corner.spef
+      }
+    } else {
+      read_spef $::env(CHAN_OUT)/parasitics/$corner.spef
+    }
+  } else {
+    # The view as one instance under a wrapper with the level's own ports
+    read_liberty $::env(VIEW)
+    set netlist [open $level_netlist]
+    set declarations {}
+    while {[gets $netlist line] >= 0} {
+      if {[regexp {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+);} $line -> direction range name]} {
+        lappend declarations "$direction $range$name;"
+        lappend connections ".$name\($name\)"
+      } elseif {[llength $declarations] && [regexp {^\s*(wire|[A-Za-z_]\w*\s+\S+\s*\()} $line]} {
+        break
+      }
+    }
+    close $netlist
+    set wrapper [open $out/wrapper.v w]
+    puts $wrapper "module ${level}_view ([join [lmap declaration $declarations {lindex [split $declaration " ;"] end-1}] {, }]);"
+    puts $wrapper "  [join $declarations "\n  "]"
+    puts $wrapper "  $level u_view ([join $connections {, }]);"
+    puts $wrapper "endmodule"
+    close $wrapper
+    read_verilog $out/wrapper.v
+    link_design ${level}_view
+  }
+} message]
+log_end
+if {$read_error} {
+  stop_check "design not read: [lindex [split $message \n] 0]"
+}
+set log [open $load_log]
+set warnings [regexp -all -inline -line {^(?:Warning|Error).*$} [read $log]]
+close $log
+if {[llength $warnings]} {
+  puts [join [lrange $warnings 0 19] \n]
+  stop_check "[llength $warnings] warnings while reading the design (see $load_log)"
+}
+
+# Constraints
+# Both sides get the same clock pin, modes, load and port delays: every data
+# input and output 0 ps from the clk_root edge and ideal input edges, as the
+# views were written without drivers. The flat side has the generated clocks
+# of both levels, which the view holds inside.
+set period [dict get {func 1176.5 shift 5000} $mode]
+create_clock -name clk_root -period $period [get_ports clk_root]
+
+proc gate_outputs {pattern} {
+  set gates [get_cells -hierarchical -filter "ref_name =~ ICG*" $pattern]
+  return [get_pins -of_objects $gates -filter "direction == output"]
+}
+
+if {$side eq "flat"} {
+  set gated_clocks {
+    func {clk_core {-edges {1 2 3}} clk_half {-edges {1 2 5}} clk_qtr {-edges {1 2 9}}}
+    shift {clk_core {-divide_by 1} clk_half {-divide_by 1} clk_qtr {-divide_by 1}}
+  }
+  set partitions [expr {$level eq "ctt_top" ? [lmap cell [get_cells -filter "ref_name == ctt_chan" *] {get_full_name $cell}] : {""}}]
+  foreach partition $partitions {
+    set prefix [expr {$partition eq "" ? "" : "$partition/"}]
+    dict for {name waveform} [dict get $gated_clocks $mode] {
+      set gate [string map {clk_ u_} $name]_gate
+      set pins [gate_outputs ${prefix}*$gate*]
+      if {[llength $pins] != 1} {
+        stop_check "[llength $pins] clock gates $gate in $level $partition, not 1"
+      }
+      create_generated_clock -name $prefix$name -source [get_ports clk_root] {*}$waveform $pins
+    }
+  }
+  if {$level eq "ctt_top"} {
+    set pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG* && full_name !~ u_chan*" *u_half_gate*] \
+      -filter "direction == output"]
+    if {[llength $pins] != 1} {
+      stop_check "[llength $pins] clock gates u_half_gate in the top, not 1"
+    }
+    create_generated_clock -name clk_half -source [get_ports clk_root] {*}[dict get $gated_clocks $mode clk_half] $pins
+  }
+}
+
+# On-chip variation as in the constraints, or none. The views hold no
+# derate of their own, since the model writer leaves derates out. A chip team
+# puts its own derates on the view's instance, and the timer then derates the
+# view's delay arcs (clock tree, clock to output) but not its setup and hold
+# values. Without derates on either side, the figures show how far the model
+# follows the netlist.
+proc apply_derates {condition} {
+  global side
+  if {$condition eq "nominal"} {
+    unset_timing_derate
+    return
+  }
+  set_timing_derate -early 0.95 -cell_delay
+  set_timing_derate -late 1.05 -cell_delay
+  set_timing_derate -early 0.95 -net_delay
+  set_timing_derate -late 1.05 -net_delay
+  if {$side eq "flat"} {
+    set memories [get_lib_cells -quiet {*/fakeram_256x64 */fakeram7_256x32 */fakeregfile_128x64}]
+    set_timing_derate -early 0.90 -cell_delay $memories
+    set_timing_derate -late 1.10 -cell_delay $memories
+  }
+}
+
+set_propagated_clock [all_clocks]
+
+# The resets are asynchronous, and the views keep no hold arc for them
+set resets [get_ports -quiet {rst_n h*_rst_n host_rst_n}]
+set_false_path -hold -from $resets
+
+set constant [dict get {func 0 shift 1} $mode]
+set_case_analysis $constant [get_ports test_mode]
+set_case_analysis $constant [get_ports scan_en]
+
+set data_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_name $port}] {^(clk_root|test_mode|scan_en)$}]
+set data_outputs [lmap port [all_outputs] {get_name $port}]
+set_load 4 [all_outputs]
+set_input_delay 0 -clock clk_root [get_ports $data_inputs]
+set_output_delay 0 -clock clk_root [get_ports $data_outputs]
+
+# Port figures
+# Each is an arc of the view's own kind, in ps from the clk_root edge:
+#   setup, hold     input to register: data delay and the register's setup
+#                   (hold) against its clock arrival
+#   output_max/min  register to output: the latest (earliest) output edge
+# With 0 ps port delays and no uncertainty each comes from the slack of the
+# worst path of the port's capture clocks. Every clock here has its rising
+# edges on clk_root edges, so a setup check spans exactly one clk_root period
+# from the input or to the output, and a hold check none.
+# A port that times nothing (an unread bit, a constant) has no figure.
+proc keep_worst {port check value} {
+  upvar figures figures
+  if {![dict exists $figures $port $check] || $value > [dict get $figures $port $check]} {
+    dict set figures $port $check $value
+  }
+}
+
+proc port_figures {} {
+  global data_inputs data_outputs period
+  set figures [dict create]
+  foreach port $data_inputs {
+    foreach end [find_timing_paths -from [get_ports $port] -path_delay max] {
+      if {[$end is_check] || [$end is_gated_clock]} {
+        keep_worst $port setup [expr {$period - [ps [$end slack]]}]
+      }
+    }
+    foreach end [find_timing_paths -from [get_ports $port] -path_delay min] {
+      if {[$end is_check] || [$end is_gated_clock]} {
+        keep_worst $port hold [expr {-[ps [$end slack]]}]
+      }
+    }
+  }
+  foreach port $data_outputs {
+    foreach end [find_timing_paths -to [get_ports $port] -path_delay max] {
+      if {[$end is_output_delay]} {
+        keep_worst $port output_max [expr {$period - [ps [$end slack]]}]
+      }
+    }
+    foreach end [find_timing_paths -to [get_ports $port] -path_delay min] {
+      set earliest [ps [$end slack]]
+      if {[$end is_output_delay] && (![dict exists $figures $port output_min] || $earliest < [dict get $figures $port output_min])} {
+        dict set figures $port output_min $earliest
+      }
+    }
+  }
+  return $figures
+}
+
+set conditions {derated nominal}
+set figures [dict create]
+foreach condition $conditions {
+  set start_time [clock seconds]
+  apply_derates $condition
+  dict set figures $condition [port_figures]
+  puts "$condition: figures of [dict size [dict get $figures $condition]] ports in [expr {[clock seconds] - $start_time}] s"
+}
+
+set file [open $out/$side.txt w]
+dict for {condition ports} $figures {
+  dict for {port checks} $ports {
+    dict for {check value} $checks {
+      puts $file [format "%s %s %s %.2f" $condition $port $check $value]
+    }
+  }
+}
+close $file
+if {$side eq "flat"} {
+  if {![dict size [dict get $figures nominal]]} {
+    stop_check "no port of the flat netlist has a figure"
+  }
+  figure "$level $mode $corner flat" [dict size [dict get $figures nominal]] "ports" info
+  finish
+  exit 0
+}
+
+# Comparison with the flat figures
+set flat [dict create]
+set file [open $out/flat.txt]
+while {[gets $file line] >= 0} {
+  lassign $line condition port check value
+  dict set flat $condition $port $check $value
+}
+close $file
+
+set report [open $out/compare.txt w]
+puts $report [format "%-9s %-28s %-11s %10s %10s %10s" condition port check flat view difference]
+set classes {setup "input to register setup" hold "input to register hold" output_max "register to output, latest" output_min "register to output, earliest"}
+foreach condition $conditions {
+  if {![dict exists $flat $condition]} {
+    stop_check "no $condition figures in $out/flat.txt"
+  }
+  set flat_ports [dict get $flat $condition]
+  set view_ports [dict get $figures $condition]
+  foreach {check label} $classes {
+    set compared 0
+    set worst 0.0
+    set worst_port -
+    set over 0
+    set missing {}
+    foreach port [lsort -dictionary [lsort -unique [concat [dict keys $flat_ports] [dict keys $view_ports]]]] {
+      set in_flat [dict exists $flat_ports $port $check]
+      set in_view [dict exists $view_ports $port $check]
+      if {!$in_flat && !$in_view} continue
+      set flat_value [expr {$in_flat ? [format %.1f [dict get $flat_ports $port $check]] : "-"}]
+      set view_value [expr {$in_view ? [format %.1f [dict get $view_ports $port $check]] : "-"}]
+      if {$in_flat != $in_view} {
+        lappend missing "$port ([expr {$in_flat ? "flat only" : "view only"}])"
+        puts $report [format "%-9s %-28s %-11s %10s %10s %10s" $condition $port $check $flat_value $view_value missing]
+        continue
+      }
+      incr compared
+      set difference [expr {[dict get $view_ports $port $check] - [dict get $flat_ports $port $check]}]
+      puts $report [format "%-9s %-28s %-11s %10s %10s %10.1f" $condition $port $check $flat_value $view_value $difference]
+      if {abs($difference) > $tolerance} {
+        incr over
+      }
+      if {abs($difference) > abs($worst)} {
+        set worst $difference
+        set worst_port $port
+      }
+    }
+    set verdict [expr {$over || [llength $missing] || !$compared ? "FAIL" : "pass"}]
+    figure "$level $mode $corner $condition $label" [format "%.1f" $worst] [format "|view-flat| <= %.0f" $tolerance] $verdict
+    lappend summary_lines [format "%-12s %-52s %12s %14s" "" "  ports compared, over; worst at" "$compared, $over" $worst_port]
+    if {[llength $missing]} {
+      lappend summary_lines [format "%-12s   %d ports on one side only: %s" "" [llength $missing] [join [lrange $missing 0 5] {, }]]
+    }
+  }
+}
+close $report
+
+finish
+if {$failures} {
+  puts "FAIL view check $level $mode $corner: $failures classes differ by more than $tolerance ps"
+  exit 1
+}
+puts "pass view check $level $mode $corner"
