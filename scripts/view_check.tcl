@@ -44,9 +44,6 @@ proc stop_check {reason} {
   exit 1
 }
 
-proc ps {seconds} {
-  return [expr {$seconds * 1e12}]
-}
 
 # Libraries of the one corner
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -146,7 +143,7 @@ set period [dict get {func 1176.5 shift 5000} $mode]
 create_clock -name clk_root -period $period [get_ports clk_root]
 
 proc gate_outputs {pattern} {
-  set gates [get_cells -hierarchical -filter "ref_name =~ ICG*" $pattern]
+  set gates [get_cells -quiet -filter "ref_name =~ ICG*" $pattern]
   return [get_pins -of_objects $gates -filter "direction == output"]
 }
 
@@ -168,8 +165,7 @@ if {$side eq "flat"} {
     }
   }
   if {$level eq "ctt_top"} {
-    set pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG* && full_name !~ u_chan*" *u_half_gate*] \
-      -filter "direction == output"]
+    set pins [gate_outputs *u_half_gate*]
     if {[llength $pins] != 1} {
       stop_check "[llength $pins] clock gates u_half_gate in the top, not 1"
     }
@@ -221,44 +217,41 @@ set_output_delay 0 -clock clk_root [get_ports $data_outputs]
 #   setup, hold     input to register: data delay and the register's setup
 #                   (hold) against its clock arrival
 #   output_max/min  register to output: the latest (earliest) output edge
-# With 0 ps port delays and no uncertainty each comes from the slack of the
-# worst path of the port's capture clocks. Every clock here has its rising
-# edges on clk_root edges, so a setup check spans exactly one clk_root period
-# from the input or to the output, and a hold check none.
-# A port that times nothing (an unread bit, a constant) has no figure.
-proc keep_worst {port check value} {
-  upvar figures figures
-  if {![dict exists $figures $port $check] || $value > [dict get $figures $port $check]} {
-    dict set figures $port $check $value
+# With 0 ps port delays and no uncertainty each follows from the port's worst
+# slack. Every clock here has its rising edges on clk_root edges, so a setup
+# check spans exactly one clk_root period from the input or to the output,
+# and a hold check none. The timer gives a port that reaches no check (an
+# unread bit, a scan output in func) a slack of exactly 0 or infinity, and
+# such a port has no figure.
+proc port_slack {port property} {
+  set slack [get_property [get_ports $port] $property]
+  if {![string is double -strict $slack] || $slack == 0.0 || abs($slack) > 1e9} {
+    return ""
   }
+  return $slack
 }
 
 proc port_figures {} {
   global data_inputs data_outputs period
   set figures [dict create]
   foreach port $data_inputs {
-    foreach end [find_timing_paths -from [get_ports $port] -path_delay max] {
-      if {[$end is_check] || [$end is_gated_clock]} {
-        keep_worst $port setup [expr {$period - [ps [$end slack]]}]
-      }
+    set slack [port_slack $port slack_max]
+    if {$slack ne ""} {
+      dict set figures $port setup [expr {$period - $slack}]
     }
-    foreach end [find_timing_paths -from [get_ports $port] -path_delay min] {
-      if {[$end is_check] || [$end is_gated_clock]} {
-        keep_worst $port hold [expr {-[ps [$end slack]]}]
-      }
+    set slack [port_slack $port slack_min]
+    if {$slack ne ""} {
+      dict set figures $port hold [expr {-$slack}]
     }
   }
   foreach port $data_outputs {
-    foreach end [find_timing_paths -to [get_ports $port] -path_delay max] {
-      if {[$end is_output_delay]} {
-        keep_worst $port output_max [expr {$period - [ps [$end slack]]}]
-      }
+    set slack [port_slack $port slack_max]
+    if {$slack ne ""} {
+      dict set figures $port output_max [expr {$period - $slack}]
     }
-    foreach end [find_timing_paths -to [get_ports $port] -path_delay min] {
-      set earliest [ps [$end slack]]
-      if {[$end is_output_delay] && (![dict exists $figures $port output_min] || $earliest < [dict get $figures $port output_min])} {
-        dict set figures $port output_min $earliest
-      }
+    set slack [port_slack $port slack_min]
+    if {$slack ne ""} {
+      dict set figures $port output_min $slack
     }
   }
   return $figures

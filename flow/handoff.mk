@@ -1,0 +1,196 @@
+# Hand-off to chip integration, from the routed databases and the sign-off
+# outputs of both levels. The Makefile runs this file in a make of its own,
+# so that no rule here can start a layout stage: a missing database stops
+# the hand-off instead.
+
+HANDOFF ?= build/handoff
+HANDOFF_WORK ?= build/handoff_work
+CHAN_BUILD ?= build/ctt_chan
+TOP_BUILD ?= build/ctt_top
+CHAN_VIEWS ?= build/chan_views
+CHAN_SIGNOFF ?= build/signoff/ctt_chan
+TOP_SIGNOFF ?= build/signoff/ctt_top
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+STA ?= sta
+PYTHON_EXE ?= python3
+HANDOFF_THREADS ?= 2
+
+handoff_corners = SS TT FF
+handoff_modes = func shift
+handoff_levels = ctt_chan ctt_top
+handoff_sta = $(STA) -no_init -threads $(HANDOFF_THREADS) -exit
+handoff_openroad = $(OPENROAD) -no_init -threads $(HANDOFF_THREADS) -exit
+handoff_logs = $(HANDOFF_WORK)/logs
+
+# Runs a step with its log in HANDOFF_WORK/logs: $(call handoff_step,NAME,COMMAND)
+define handoff_step
+@mkdir -p $(handoff_logs) $(@D); start=$$(date +%s); \
+	if $(2) > $(handoff_logs)/$(1).log 2>&1; then \
+	  echo "== $(1): $$(( $$(date +%s) - start )) s"; \
+	else \
+	  tail -n 20 $(handoff_logs)/$(1).log; echo "== $(1) failed, see $(handoff_logs)/$(1).log"; exit 1; \
+	fi
+endef
+
+.PHONY: handoff handoff-files handoff-checks
+.DELETE_ON_ERROR:
+
+# Layout
+$(HANDOFF)/gds/ctt_top.gds: $(TOP_BUILD)/final.gds
+	@mkdir -p $(@D); cp $< $@
+$(HANDOFF)/gds/ctt_chan.gds: $(CHAN_BUILD)/final.gds
+	@mkdir -p $(@D); cp $< $@
+$(HANDOFF)/def/ctt_top.def: $(TOP_BUILD)/final.def
+	@mkdir -p $(@D); cp $< $@
+$(HANDOFF)/def/ctt_chan.def: $(CHAN_BUILD)/final.def
+	@mkdir -p $(@D); cp $< $@
+
+# Netlists and parasitics of the sign-off runs, whose names agree with each other
+$(HANDOFF)/netlist/ctt_top.v: $(TOP_SIGNOFF)/layout/final.v
+	@mkdir -p $(@D); cp $< $@
+$(HANDOFF)/netlist/ctt_top.pg.v: $(TOP_SIGNOFF)/layout/final.pg.v
+	@mkdir -p $(@D); cp $< $@
+$(HANDOFF)/netlist/ctt_chan.v: $(CHAN_SIGNOFF)/layout/final.v
+	@mkdir -p $(@D); cp $< $@
+$(HANDOFF)/netlist/ctt_chan.pg.v: $(CHAN_SIGNOFF)/layout/final.pg.v
+	@mkdir -p $(@D); cp $< $@
+
+$(HANDOFF)/spef/ctt_top_%.spef: $(TOP_SIGNOFF)/parasitics/%.spef
+	@mkdir -p $(@D); cp $< $@
+$(HANDOFF)/spef/ctt_chan_%.spef: $(CHAN_SIGNOFF)/parasitics/%.spef
+	@mkdir -p $(@D); cp $< $@
+
+# Constraints as the levels were built and signed off with
+$(HANDOFF)/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D); cp $< $@
+
+# LEF abstracts. The top was placed and routed against the partition's
+# abstract in CHAN_VIEWS, so the one handed off must be the same.
+$(HANDOFF)/lef/ctt_top.lef: $(TOP_BUILD)/6_final.odb flow/handoff/abstract.tcl
+	$(call handoff_step,abstract_ctt_top,LAYOUT_DB=$< SUPPLY_LAYER=M7 ABSTRACT=$@ $(handoff_openroad) flow/handoff/abstract.tcl)
+$(HANDOFF)/lef/ctt_chan.lef: $(CHAN_BUILD)/6_final.odb flow/handoff/abstract.tcl
+	$(call handoff_step,abstract_ctt_chan,LAYOUT_DB=$< SUPPLY_LAYER=M5 ABSTRACT=$@ $(handoff_openroad) flow/handoff/abstract.tcl)
+	@cmp -s $@ $(CHAN_VIEWS)/ctt_chan.lef || { echo "$@ differs from $(CHAN_VIEWS)/ctt_chan.lef, which the top was built with"; rm -f $@; exit 1; }
+
+# SEQ Liberty copies whose clock gates pass clk_root with SE held at 1
+$(HANDOFF_WORK)/seq/%/stamp: scripts/icg_liberty.sh
+	@FLOW_HOME=$(FLOW_HOME) bash scripts/icg_liberty.sh $(@D) $* 2> /dev/null
+	@touch $@
+
+# Constraints for the Liberty models: no port drivers or loads, which the
+# model would count into every arc. The top's multicycles name the
+# partitions' pins, which are no endpoints in a flat netlist and bear on no
+# port arc.
+$(HANDOFF_WORK)/%.views.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell\|^set_load\|^set_multicycle_path .*chan_half_' $< > $@
+
+# Liberty models, one session each: $(call handoff_model,LEVEL,MODE,CORNER)
+handoff_netlists = $(CHAN_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/layout/final.v
+define handoff_model
+$(HANDOFF)/lib/$(1)_$(2)_$(3).lib: $(HANDOFF_WORK)/$(1).$(2).views.sdc $(HANDOFF_WORK)/seq/$(3)/stamp \
+    $(handoff_netlists) $(CHAN_SIGNOFF)/parasitics/$(3).spef $(TOP_SIGNOFF)/parasitics/$(3).spef flow/handoff/timing_model.tcl
+	$$(call handoff_step,model_$(1)_$(2)_$(3),LEVEL=$(1) MODE=$(2) CORNER=$(3) VIEWS_SDC=$(HANDOFF_WORK)/$(1).$(2).views.sdc \
+	  SEQ_LIBS=$(HANDOFF_WORK)/seq/$(3) CHAN_OUT=$(CHAN_SIGNOFF) TOP_OUT=$(TOP_SIGNOFF) FLOW_HOME=$(FLOW_HOME) MODEL=$$@ \
+	  $(handoff_sta) flow/handoff/timing_model.tcl)
+endef
+$(foreach level,$(handoff_levels),$(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners), \
+  $(eval $(call handoff_model,$(level),$(mode),$(corner))))))
+
+handoff_files = \
+  $(addprefix $(HANDOFF)/gds/,ctt_top.gds ctt_chan.gds) \
+  $(addprefix $(HANDOFF)/def/,ctt_top.def ctt_chan.def) \
+  $(addprefix $(HANDOFF)/lef/,ctt_top.lef ctt_chan.lef) \
+  $(foreach level,$(handoff_levels),$(HANDOFF)/netlist/$(level).v $(HANDOFF)/netlist/$(level).pg.v \
+    $(foreach corner,$(handoff_corners),$(HANDOFF)/spef/$(level)_$(corner).spef) \
+    $(foreach mode,$(handoff_modes),$(HANDOFF)/sdc/$(level).$(mode).sdc \
+      $(foreach corner,$(handoff_corners),$(HANDOFF)/lib/$(level)_$(mode)_$(corner).lib))) \
+  $(HANDOFF)/doc/integration.rst $(HANDOFF)/doc/interface.rst
+
+$(HANDOFF)/doc/%.rst: doc/%.rst
+	@mkdir -p $(@D); cp $< $@
+
+handoff-files: $(handoff_files)
+
+# Checks
+handoff_checks = $(HANDOFF)/checks
+
+# The block's GDS must hold the partition's own layout in each of its places
+$(handoff_checks)/gds.txt: $(HANDOFF)/gds/ctt_top.gds $(HANDOFF)/gds/ctt_chan.gds flow/handoff/gds_check.py
+	@mkdir -p $(@D)
+	@if $(PYTHON_EXE) flow/handoff/gds_check.py $^ > $@.tmp 2>&1; then mv $@.tmp $@; tail -n 1 $@; \
+	else cat $@.tmp; rm -f $@.tmp; exit 1; fi
+
+# Each level's constraints read on its netlist, and their resolved copies
+define handoff_sdc
+$(handoff_checks)/sdc_$(1).$(2).txt $(HANDOFF)/sdc/resolved/$(1).$(2).sdc &: constraints/$(1).$(2).sdc \
+    $(HANDOFF)/lib/ctt_chan_$(2)_SS.lib $(handoff_netlists) flow/handoff/sdc_check.tcl
+	@mkdir -p $(HANDOFF)/sdc/resolved
+	$$(call handoff_step,sdc_$(1)_$(2),LEVEL=$(1) MODE=$(2) CHAN_OUT=$(CHAN_SIGNOFF) TOP_OUT=$(TOP_SIGNOFF) \
+	  CHAN_VIEW=$(HANDOFF)/lib/ctt_chan_$(2)_SS.lib FLOW_HOME=$(FLOW_HOME) OUT=$(handoff_checks) \
+	  RESOLVED=$(HANDOFF)/sdc/resolved/$(1).$(2).sdc $(handoff_sta) flow/handoff/sdc_check.tcl)
+endef
+$(foreach level,$(handoff_levels),$(foreach mode,$(handoff_modes),$(eval $(call handoff_sdc,$(level),$(mode)))))
+
+handoff_check_files = $(handoff_checks)/gds.txt \
+  $(foreach level,$(handoff_levels),$(foreach mode,$(handoff_modes),$(handoff_checks)/sdc_$(level).$(mode).txt))
+
+handoff-checks: $(handoff_check_files)
+
+# Manifest of every file with its size and what it is
+$(HANDOFF)/MANIFEST.txt: $(handoff_files) $(handoff_check_files) flow/handoff/manifest.sh
+	@CHAN_BUILD=$(CHAN_BUILD) TOP_BUILD=$(TOP_BUILD) CHAN_SIGNOFF=$(CHAN_SIGNOFF) TOP_SIGNOFF=$(TOP_SIGNOFF) \
+	  bash flow/handoff/manifest.sh $(HANDOFF) > $@.tmp && mv $@.tmp $@
+	@echo "== $@: $$(grep -c '^[^ #]' $@) files"
+
+handoff: $(HANDOFF)/MANIFEST.txt
+
+# View against flat timing at the ports, for each level, mode and corner: the
+# flat session writes its figures, the view session compares and judges
+CHECKS ?= build/checks
+VIEW_CHECK_LEVELS ?= ctt_top ctt_chan
+VIEW_CHECK_MODES ?= func shift
+VIEW_CHECK_CORNERS ?= SS FF
+VIEW_TOLERANCE ?= 10
+view_check_out = $(CHECKS)/view_check
+view_check_env = CHAN_OUT=$(CHAN_SIGNOFF) TOP_OUT=$(TOP_SIGNOFF) FLOW_HOME=$(FLOW_HOME) TOLERANCE=$(VIEW_TOLERANCE)
+
+# $(call view_check_session,LEVEL,MODE,CORNER,VIEW,OUT): one flat and one view session
+define view_check_session
+mkdir -p $(5); \
+LEVEL=$(1) MODE=$(2) CORNER=$(3) SEQ_LIBS=$(HANDOFF_WORK)/seq/$(3) VIEW=$(4) OUT=$(5) $(view_check_env) SIDE=flat \
+  $(handoff_sta) scripts/view_check.tcl > $(5)/flat.log 2>&1 && \
+LEVEL=$(1) MODE=$(2) CORNER=$(3) SEQ_LIBS=$(HANDOFF_WORK)/seq/$(3) VIEW=$(4) OUT=$(5) $(view_check_env) SIDE=view \
+  $(handoff_sta) scripts/view_check.tcl > $(5)/view.log 2>&1
+endef
+
+view_check_views = $(foreach level,$(VIEW_CHECK_LEVELS),$(foreach mode,$(VIEW_CHECK_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS), \
+  $(HANDOFF)/lib/$(level)_$(mode)_$(corner).lib)))
+
+.PHONY: view-check view-check-selftest
+view-check: $(view_check_views) $(foreach corner,$(VIEW_CHECK_CORNERS),$(HANDOFF_WORK)/seq/$(corner)/stamp)
+	@rm -rf $(view_check_out); mkdir -p $(view_check_out); status=0; \
+	for level in $(VIEW_CHECK_LEVELS); do for mode in $(VIEW_CHECK_MODES); do for corner in $(VIEW_CHECK_CORNERS); do \
+	  out=$(view_check_out)/$$level.$$mode.$$corner; start=$$(date +%s); echo "== view check $$level $$mode $$corner"; \
+	  if ! { $(call view_check_session,$$level,$$mode,$$corner,$(HANDOFF)/lib/$${level}_$${mode}_$${corner}.lib,$$out); }; then \
+	    status=1; \
+	    grep -q FAIL $$out/summary.view.txt 2>/dev/null || grep -q FAIL $$out/summary.flat.txt 2>/dev/null || \
+	      echo "view_check   $$level $$mode $$corner stopped without a verdict, see $$out  FAIL" > $$out/summary.view.txt; \
+	  fi; \
+	  echo "== view check $$level $$mode $$corner: $$(( $$(date +%s) - start )) s"; \
+	  cat $$out/summary.*.txt >> $(view_check_out)/summary.txt 2>/dev/null || \
+	    { status=1; echo "view_check   $$level $$mode $$corner left no summary  FAIL" >> $(view_check_out)/summary.txt; }; \
+	done; done; done; \
+	cat $(view_check_out)/summary.txt; exit $$status
+
+# A wrong view, the partition's fast model given as its slow one, must fail
+# the nominal setup class, which the right view passes
+view_check_selftest = $(CHECKS)/view_check_selftest
+view-check-selftest: $(HANDOFF)/lib/ctt_chan_func_FF.lib $(HANDOFF_WORK)/seq/SS/stamp
+	@rm -rf $(view_check_selftest)
+	@if { $(call view_check_session,ctt_chan,func,SS,$(HANDOFF)/lib/ctt_chan_func_FF.lib,$(view_check_selftest)); }; then \
+	  echo "the view check passed the fast model as the slow one"; exit 1; fi
+	@grep "nominal input to register setup .*FAIL" $(view_check_selftest)/summary.view.txt || \
+	  { echo "the view check did not fail the nominal setup class"; cat $(view_check_selftest)/summary.*.txt; exit 1; }
+	@echo "the view check failed the fast model given as the slow one, as it must"
