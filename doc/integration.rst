@@ -1,0 +1,365 @@
+Integration of ctt_top
+======================
+
+ctt_top is a hard block of 497.45 x 198.99 um with one clock pin. It holds four copies of the hardened host-channel partition ctt_chan in a row and the top logic in a strip along the north edge. Host ports leave on the south edge under their own partition, and the management, clock, reset and test ports on the north edge. The block routes on M1 to M7 and is fed from the chip's M8 through its M7 straps.
+
+``make handoff`` writes everything the chip needs into build/handoff (the folder given by HANDOFF), after ``make signoff`` has built both levels and judged them. It runs in a make of its own and reads only the final files, so it never starts a layout stage. build/handoff/MANIFEST.txt lists every file with its size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - contents
+     - taken from
+   * - gds
+     - ctt_top.gds with the routed ctt_chan merged in its four places, ctt_chan.gds
+     - the flow's final GDS of each level
+   * - lef
+     - abstracts of both levels
+     - write_abstract_lef on the final databases
+   * - lib
+     - timing models of both levels in func and shift at SS, TT and FF
+     - write_timing_model, one session each, on the sign-off netlists and SPEF
+   * - netlist
+     - gate-level netlists with stitched scan chains, for timing (.v) and with supply connections (.pg.v)
+     - the sign-off runs
+   * - spef
+     - parasitics of both levels for each corner
+     - the sign-off runs
+   * - def
+     - routed DEF of both levels
+     - the flow
+   * - sdc
+     - both levels' constraints for func and shift, and resolved copies
+     - constraints/, read back on the netlist
+   * - checks
+     - the merged-GDS check and the constraint reads
+     - the hand-off's own checks
+   * - doc
+     - this page and doc/interface.rst
+     -
+
+Figures on this page come from the routed databases of the ctt_top_final run (commit ba6e4c7, runs/ctt_top_final.rst) on the ECO'd partition of the ctt_chan_route run (commit 873a466, runs/ctt_chan_route.rst), their sign-off outputs, and the project's own checks on them. Figures marked (R) are refreshed from the final full run.
+
+Outline and pins
+----------------
+
+The outline is a rectangle with its origin at the south-west corner. The partitions sit 5.94 um above the south edge with 10.008 um channels between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size (um)
+     - origin (um)
+   * - ctt_top
+     - 497.448 x 198.990
+     - 0, 0
+   * - u_chan0 to u_chan3 (ctt_chan, R0)
+     - 116.856 x 133.110
+     - x = 0, 126.864, 253.728, 380.592; y = 5.94
+
+Every signal pin is an M5 rectangle of 0.024 x 0.48 um at the die edge, at a 0.192 um pitch within a group. The table gives each group's span along its edge, read off the hand-off abstract (R). The south groups repeat for every host N under partition N, 126.864 um apart, and the spans are those of host 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - x from (um)
+     - x to (um)
+   * - north
+     - scan_out[9:0], scan_in[9:0], scan_en, test_mode
+     - 222.6
+     - 226.7
+   * - north
+     - s_axi_* (wvalid, wstrb, wready, wdata, rvalid, rresp, rready, rdata, bvalid, bresp, bready, awvalid, awready, awaddr, arvalid, arready, araddr)
+     - 226.9
+     - 248.6
+   * - north
+     - clk_root, rst_n, half_phase
+     - 248.7
+     - 249.1
+   * - north
+     - evt_ready, evt_valid, evt_data[63:0]
+     - 249.3
+     - 261.8
+   * - south
+     - h0_cpl_valid, h0_cpl_hdr[127:0], h0_rst_n
+     - 29.4
+     - 54.2
+   * - south
+     - h0_treq_valid, h0_treq_desc[63:0], h0_treq_ready, h0_treq_tag[7:0]
+     - 54.4
+     - 68.4
+   * - south
+     - h0_treq_phase, h0_ctx_valid, h0_ctx_data[95:0]
+     - 68.6
+     - 87.2
+   * - south
+     - h0_treq_tag[9:8], fixed at 01
+     - 87.4
+     - 87.6
+
+No pin is on the east or west edge. The abstract blocks M1 to M7 over the whole outline, so the chip routes over the block only on M8 and above.
+
+Clocks
+------
+
+clk_root is the block's one clock pin: 850 MHz (1176.5 ps) in func and 200 MHz in shift. Every other clock is made inside from clk_root by a clock gate, so each of its rising edges is a clk_root rising edge (see Clocks and phases in doc/interface.rst). The chip only has to deliver clk_root with its own skew and jitter budget to the one pin at the middle of the north edge. The block's H-tree and the trees below the gates balance every leaf to one latency.
+
+The insertion delay below is counted from the clk_root pin to the register clock pins, with the 5% derate applied early (first figure) and late (second). It comes from ``make clock-report`` on the sign-off outputs of the ctt_top_final run (R).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - made by
+     - registers
+     - SS (ps)
+     - FF (ps)
+   * - clk_root
+     - block pin
+     - phase counters, gate enables, reset pipeline, phase outputs
+     - 407.4 to 499.3
+     - FF_ROOT
+   * - clk_core
+     - a gate in each partition
+     - matcher, record banks, free list, tag state
+     - 424.6 to 512.5
+     - FF_CORE
+   * - clk_half
+     - a gate in each partition and one in the top
+     - tag requests, lookups, wheel writes, event queue; AXI, function table, event log
+     - 398.9 to 544.5
+     - FF_HALF
+   * - clk_qtr
+     - a gate in each partition
+     - tick counter, wheel scan
+     - 426.5 to 508.5
+     - FF_QTR
+
+The limits are 595 ps for clk_core and 715 ps for the divided clocks at SS. In shift every gate is held open by test_mode, and all four clocks are clk_root.
+
+Phase outputs
+~~~~~~~~~~~~~
+
+The ports on clk_half change and are sampled only at every second clk_root edge. The block tells the chip which edges these are. half_phase (north) and hN_treq_phase (south, one per host) come from clk_root registers and are high during exactly the clk_root cycle that ends on a clk_half edge. The host's DMA read engine and the management complex must:
+
+- sample the block's clk_half outputs (hN_treq_ready, hN_treq_tag, s_axi_*ready, s_axi_b*, s_axi_r*, evt_valid, evt_data) at a clk_root rising edge only when the phase output was high just before that edge,
+- change the block's clk_half inputs (hN_treq_valid, hN_treq_desc, the AXI requests and responses' ready, evt_ready) only right after such an edge, so that each value stands for two clk_root cycles.
+
+The five phase outputs are equal in every cycle. They start toggling one clk_root cycle after the block reset ends and never stop while rst_n is high, and a host reset does not disturb them. Logic that runs on a divided clock of its own must align it to half_phase after every block reset. For example, a host whose engine samples hN_treq_ready at an edge where hN_treq_phase was low would count a tag that the block hands out one edge later, and pair the next descriptor with the wrong tag.
+
+The completion ports (hN_cpl_*, hN_ctx_*) run at every clk_root edge and need no phase.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pin. Each is synchronized on clk_root by two flip-flops inside, held for at least 8 clk_root cycles and released on a clk_qtr edge. While a reset is active no port accepts a transfer, so the chip needs no sequencing of its own beyond the rules below (Resets in doc/interface.rst gives them in full).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - resets
+     - first access after it ends
+   * - rst_n
+     - the whole block: phase counters, registers, function table (cleared to code 0000 in 256 clk_half cycles), event log, every partition
+     - AXI and hN_treq_ready stay low until the function table is clear; hN_treq_ready rises within 600 clk_root cycles after rst_n rises. The phase outputs start one clk_root cycle after the reset ends.
+   * - hN_rst_n
+     - host N's partition: its tags (dropped without events or contexts), records, wheel, tick counter and event queue. Registers, the function table, the log and the other hosts keep running.
+     - hN_treq_ready rises within 24 clk_root cycles after hN_rst_n rises if hN_treq_valid is high. A header sampled in that cycle or later is processed, and one sampled earlier may be ignored or processed.
+
+rst_n must be asserted after every scan shift, since the phase counters hold scan data. The constraints bound each reset input to one clk_root period (set_max_delay -ignore_clock_latency 1176 ps) so that its wire stays short, and check no hold against it.
+
+Port budgets
+------------
+
+The budgets are the external delays that the chip may spend outside the block, from constraints/ctt_top.func.sdc and ctt_top.shift.sdc. Each counts from the mean arrival of its clock at the block's own registers of that clock, not from the clk_root pin, and the minimum (hold) delay is 0 ps on every port. The resolved constraints in sdc/resolved name the register that stands for that mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - func (ps)
+     - shift (ps)
+   * - completion headers
+     - hN_cpl_valid, hN_cpl_hdr in
+     - clk_root (clk_core's waveform)
+     - 530
+     - 2,000
+   * - completion contexts
+     - hN_ctx_valid, hN_ctx_data out
+     - clk_root
+     - 470
+     - 2,000
+   * - tag requests
+     - hN_treq_valid, hN_treq_desc in; hN_treq_ready, hN_treq_tag out
+     - clk_half
+     - 940 each way
+     - 2,000
+   * - host phase
+     - hN_treq_phase out
+     - clk_root
+     - 940
+     - 2,000
+   * - AXI4-Lite
+     - s_axi_* in and out
+     - clk_half
+     - 825 each way
+     - 2,000
+   * - event stream
+     - evt_ready in; evt_valid, evt_data out
+     - clk_half
+     - 1,175 each way
+     - 2,000
+   * - management phase
+     - half_phase out
+     - clk_root
+     - 825
+     - 2,000
+   * - test
+     - scan_in in
+     - clk_root
+     - 600
+     - 2,000
+   * - test
+     - test_mode, scan_en in; scan_out out
+     - clk_root
+     - constant (case analysis)
+     - 2,000
+   * - resets
+     - rst_n, hN_rst_n in
+     - asynchronous
+     - at most 1,176 from the pin
+     - at most 1,176
+
+Every port is driven in the constraints by BUFx2_ASAP7_75t_R and loaded with 4 fF, so the chip's own driver and wire at a port must not be slower than these. In func, scan_out[9:0] carries no output delay (see Open items).
+
+Timing views
+------------
+
+lib/ctt_top_MODE_CORNER.lib is the block's timing model for each mode (func, shift) and corner (SS at 0.63 V and 100 C, TT, FF), and lib/ctt_chan_MODE_CORNER.lib the partition's. Each is written by OpenSTA's write_timing_model in a session of its own, on the sign-off netlists and the SPEF of its corner, from the level's constraints without drivers and loads (flow/handoff/timing_model.tcl). A model relates every arc to its clock pin, so the generated clocks are dropped before it is written and clk_root reaches their registers through the gates with its full latency. The model then holds:
+
+- a setup and a hold arc from clk_root at every input that reaches a register, and a clock-to-output arc at every output driven from one, each with the clock's insertion delay inside,
+- the clock tree's earliest and latest latency at clk_root (min_clock_tree_path, max_clock_tree_path),
+- the pin capacitance of every input, and VDD and VSS as supply pins.
+
+A chip team using the model must add three things of its own:
+
+- Two clk_root cycles, with the hold check on the launch edge, on every path to or from a clk_half port (tag requests, AXI, event stream), as ctt_top.func.sdc does for the partitions' clk_half pins. The model knows only clk_root, and these ports change and are sampled at every second edge (see Phase outputs).
+- Its own on-chip variation. The model writer leaves the constraints' 5% derate out, so the arcs are nominal. A derate on the block's instance scales the clock-to-output and clock tree arcs, but not the setup and hold values.
+- A hold margin at the block's outputs. The model has one clock-to-output arc per output, the latest path's, so it reads the earliest output edge too late.
+
+Arcs that start or end at an SRAM macro rest on the kit's typical-only memory views, derated 10% early and late in the constraints, and are estimates. The comment line of every model says so.
+
+In func, scan_out has no arc, and test_mode and scan_en are constants. The shift models time the chains from scan_in to scan_out at 200 MHz.
+
+Agreement with flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make view-check`` times every port of a level twice, flat on the routed netlists with SPEF and the level's generated clocks (scripts/view_check.tcl, SIDE=flat), and on the model alone under a wrapper (SIDE=view), with the same clock pin, port delays of 0 ps, 4 fF loads and no drivers. From each port's worst slack it derives the arc of the model's own kind and compares them per class. A class fails where any port differs by more than 10 ps, or is timed on one side only. It does so twice, without derates on either side (how far the model follows the netlist), and with the constraints' derates on the flat side and the same derates on the model's instance (what a chip team sees). ``make view-check-selftest`` gives it the partition's FF model as its SS model, and the check must fail the nominal setup class, which the right model passes.
+
+VIEW_CHECK_TABLE
+
+Power
+-----
+
+VDD and VSS are the block's M7 straps, 46 of each, 0.544 um wide and running the full height from y = 1.071 to 197.919 um. VDD straps start at x = 5.768 um and repeat every 10.8 um, and each VSS strap lies 0.64 um west of its VDD strap. The chip grid's M8 straps, at a 40 um pitch, join them where they cross, so every M8 strap of the chip meets about four straps of each net. The block's own grid takes the supply down through M6 to the partitions' M5 straps and the rails.
+
+The requirements allow 3% static IR drop per rail. Since the drops of the levels add, 2.5% is given to the top and 0.5% to each partition, measured from the chip's M8 straps and from the partition's M5 pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - static IR drop, top
+     - 1.93% (13.5 mV) against 2.5% (R)
+     - signoff ir of ctt_top_final
+   * - static IR drop, each partition
+     - 0.23% (1.6 mV) against 0.5% (R)
+     - signoff ir of ctt_chan_route
+   * - power of one partition, func, full load, TT
+     - 27.7 mW, of which 10.5 mW in its memories (estimate) (R)
+     - signoff power of ctt_chan_route, activity of the sustained workload
+   * - power of the block, func, full load, TT
+     - 125.7 mW, of which 121.1 mW in the partitions and the top's memories (estimate) (R)
+     - signoff power of ctt_top_final
+   * - idle standard-cell power of a partition against full load, SS
+     - 4.25% (0.69 mW against 16.17 mW) (R)
+     - make idle-power on ctt_chan_route
+   * - power in shift
+     - not measured
+     -
+
+The memory figures use the requirements' power per macro and the kit's typical-only views, so they are estimates. Idle means link up, no tags outstanding and the wheel running: only clk_root to the gates, the clk_qtr logic and the top's clk_half tree toggle.
+
+Scan
+----
+
+The block has ten scan chains at its pins, from scan_in[K] to scan_out[K]. Chains 0 and 1 are in the top, and chains 2N + 2 and 2N + 3 in partition N. To shift, the chip holds test_mode and scan_en at 1 and runs clk_root at up to 200 MHz. test_mode opens every clock gate, so all internal clocks are clk_root. Every chain inverts an odd number of times through the scan flops' QN outputs. The lengths come from the routed databases of the same runs, and ``make scan-shift`` shifts a pattern through every chain in simulation (R).
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - level
+     - length (flops)
+     - polarity scan_in to scan_out
+     - lockup latches
+   * - 0, 1
+     - top
+     - 1,778 each
+     - true
+     - 1 in chain 0
+   * - 2 to 9
+     - partitions 0 to 3, two each
+     - 3,599 each
+     - inverted
+     - 1 in the first, 2 in the second chain of each partition
+
+A block reset must follow every shift, since the phase counters hold scan data. In func, test_mode and scan_en must be 0, and every scan_out is held at 0 by test_mode.
+
+Open items
+----------
+
+The block is not signed off. signoff/pending holds every miss with its figure and cause, and these are the ones that bear on integration (R):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - effect at the chip
+   * - setup inside each partition, func, SS
+     - -21.7 ps on 2 endpoints (u_record_pipe lookup index to early_state)
+     - none at the ports; an internal path of the partition
+   * - hold at the partition's scan_in[1], FF
+     - -5.1 ps in both modes
+     - inside the block, between the top's chain wiring and the partition
+   * - clk_half across the block, SS
+     - 137.2 ps spread against 100 ps, and 112.5 ps from the top's clk_half registers to the partitions' (136 pairs)
+     - none at the ports; the top's clk_half tree is not yet balanced
+   * - clock slew at one top register, TT
+     - 86.4 ps against 60 ps (u_log.u_buffer3.ev_ready)
+     - none at the ports
+   * - routing and DRC of the top
+     - 53 router markers and 14 deck markers (M5.S.2, M6.S.1) along the partitions' north edge
+     - the GDS is not DRC clean there; none reach the block's pins
+   * - routing of the partition
+     - 1 router marker (M4 spacing by record bank A)
+     - as above
+   * - scan_out[9:2] in func
+     - no output delay in the constraints, no arc in the func models
+     - none in func, where test_mode holds scan_out at 0; the shift models time them
+   * - flat timing and the clock report in shift
+     - hold not judged: OpenSTA loses the gated clocks' source latency while test_mode holds the gates open
+     - the shift models here are written with the clock gates' Liberty conditions removed (scripts/icg_liberty.sh), which restores it
+   * - views against flat timing
+     - no OCV inside the models and no earliest clock-to-output arc (see Agreement with flat timing)
+     - the chip adds derates and a hold margin at the block's outputs
