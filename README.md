@@ -70,8 +70,10 @@ runs `make ci`: the function checks of both levels (lock, design, bench, coverag
 | make signoff | both levels from the checkout to GDS, `signoff run` at each level, and the checks below (hours) |
 | make flat-timing, clock-report | flat timing of the top with the four partitions, both modes at SS and FF; insertion, skew and crossing-register arrivals |
 | make idle-power, scan-shift, cell-share, floorplan-figures, reset-x | idle power against the workload's, a shift through every chain, the SLVT share, utilization and channel widths, the four-state reset simulation |
-| make own-checks-selftest, flat-timing-selftest, clock-report-selftest, reset-x-selftest | each own check run once on a bad input, where it must fail |
+| make handoff | after make signoff: the block's and the partition's GDS, LEF abstracts, timing models in both modes at SS, TT and FF, netlists, SPEF, DEF and constraints in build/handoff, with a manifest (doc/integration.rst) |
+| make view-check | each level's timing models against flat timing at its ports, both modes at SS and FF |
+| make own-checks-selftest, flat-timing-selftest, clock-report-selftest, reset-x-selftest, view-check-selftest | each own check run once on a bad input, where it must fail |
 | make bench, bench-chan, mutants | the sign-off function checks |
 | make model | the Murphi models (outside CI) |
 
-A stage is redone when the content of its inputs changes. build/ can be a link to a cache folder. The hand-off views are build/ctt_top/final.gds with build/ctt_chan/final.gds, the partition's views in build/chan_views, the netlists and DEF beside each level's final database, and the constraints in constraints/ for both modes.
+A stage is redone when the content of its inputs changes. build/ can be a link to a cache folder. doc/integration.rst describes the hand-off in build/handoff for the chip team.
