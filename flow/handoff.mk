@@ -141,7 +141,7 @@ handoff-checks: $(handoff_check_files)
 # Manifest of every file with its size and what it is
 $(HANDOFF)/MANIFEST.txt: $(handoff_files) $(handoff_check_files) flow/handoff/manifest.sh
 	@CHAN_BUILD=$(CHAN_BUILD) TOP_BUILD=$(TOP_BUILD) CHAN_SIGNOFF=$(CHAN_SIGNOFF) TOP_SIGNOFF=$(TOP_SIGNOFF) \
-	  bash flow/handoff/manifest.sh $(HANDOFF) > $@.tmp && mv $@.tmp $@
+	  bash flow/handoff/manifest.sh $(HANDOFF) > $(HANDOFF_WORK)/MANIFEST.txt && mv $(HANDOFF_WORK)/MANIFEST.txt $@
 	@echo "== $@: $$(grep -c '^[^ #]' $@) files"
 
 handoff: $(HANDOFF)/MANIFEST.txt

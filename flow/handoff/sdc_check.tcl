@@ -56,6 +56,22 @@ if {$read_error} {
 set log [open $log_path]
 set warnings [regexp -all -inline -line {^(?:Warning|Error).*$} [read $log]]
 close $log
+
+# An exception on a partition pin that the partition never reads (an unread
+# descriptor bit) finds no endpoint in the partition's model. Those are
+# listed; every other warning fails.
+set unread {}
+set other {}
+foreach warning $warnings {
+  if {[regexp {'(u_chan\d/[^']+)' is not a valid endpoint} $warning -> name]
+      && [llength [set pin [get_pins -quiet $name]]]
+      && ![llength [get_timing_edges -from [get_pins [file dirname $name]/clk_root] -to $pin]]} {
+    dict incr unread [regsub {\[\d+\]$} [file tail $name] {[*]}]
+  } else {
+    lappend other $warning
+  }
+}
+set warnings $other
 if {[llength $warnings]} {
   puts [join [lrange $warnings 0 19] \n]
   fail "[llength $warnings] warnings while reading $sdc (see $log_path)"
@@ -74,8 +90,11 @@ set open_items [string trim [read $file]]
 close $file
 
 set file [open $result w]
-puts $file "pass $level.$mode.sdc read without a warning on the sign-off netlist and SPEF of $level[expr {$level eq "ctt_top" ? ", the partitions by [file tail $::env(CHAN_VIEW)]" : ""}]"
+puts $file "pass $level.$mode.sdc read without a warning of its own on the sign-off netlist and SPEF of $level[expr {$level eq "ctt_top" ? ", the partitions by [file tail $::env(CHAN_VIEW)]" : ""}]"
 puts $file "clocks: [lmap clock [all_clocks] {get_name $clock}]"
+dict for {name count} $unread {
+  puts $file "note: $count warnings name partition pins $name without an arc in the partition's model, bits the partition never reads"
+}
 if {$open_items ne ""} {
   puts $file "check_setup:\n$open_items"
 } else {
