@@ -108,7 +108,7 @@ Clocks
 
 clk_root is the block's one clock pin: 850 MHz (1176.5 ps) in func and 200 MHz in shift. Every other clock is made inside from clk_root by a clock gate, so each of its rising edges is a clk_root rising edge (see Clocks and phases in doc/interface.rst). The chip only has to deliver clk_root with its own skew and jitter budget to the one pin at the middle of the north edge. The block's H-tree and the trees below the gates balance every leaf to one latency.
 
-The insertion delay below is counted from the clk_root pin to the register clock pins, with the 5% derate applied early (first figure) and late (second). It comes from ``make clock-report`` on the sign-off outputs of the ctt_top_final run (R).
+The insertion delay below is counted from the clk_root pin to the register clock pins, with the 5% derate applied early (first figure) and late (second). It comes from ``make clock-report`` on the sign-off outputs of the ctt_top_final run, in func (R). Shift was not measured, for the reason under Open items.
 
 .. list-table::
    :header-rows: 1
@@ -122,22 +122,22 @@ The insertion delay below is counted from the clk_root pin to the register clock
      - block pin
      - phase counters, gate enables, reset pipeline, phase outputs
      - 407.4 to 499.3
-     - FF_ROOT
+     - 249.6 to 301.3
    * - clk_core
      - a gate in each partition
      - matcher, record banks, free list, tag state
      - 424.6 to 512.5
-     - FF_CORE
+     - 269.3 to 327.1
    * - clk_half
      - a gate in each partition and one in the top
      - tag requests, lookups, wheel writes, event queue; AXI, function table, event log
      - 398.9 to 544.5
-     - FF_HALF
+     - 244.2 to 329.1
    * - clk_qtr
      - a gate in each partition
      - tick counter, wheel scan
      - 426.5 to 508.5
-     - FF_QTR
+     - 266.5 to 319.9
 
 The limits are 595 ps for clk_core and 715 ps for the divided clocks at SS. In shift every gate is held open by test_mode, and all four clocks are clk_root.
 
@@ -237,7 +237,9 @@ The budgets are the external delays that the chip may spend outside the block, f
      - at most 1,176 from the pin
      - at most 1,176
 
-Every port is driven in the constraints by BUFx2_ASAP7_75t_R and loaded with 4 fF, so the chip's own driver and wire at a port must not be slower than these. In func, scan_out[9:0] carries no output delay (see Open items).
+Every port is driven in the constraints by BUFx2_ASAP7_75t_R and loaded with 4 fF, so the chip's own driver and wire at a port must not be slower than these.
+
+sdc/ holds the constraints of both levels as they were built and signed off, with the reason for every exception. Their port budgets call at_mean_arrival from the sign-off tool's /opt/signoff/sdc.tcl, which picks the register nearest the mean clock arrival once the tree is built. sdc/resolved holds the same constraints read on the sign-off netlist and SPEF and written back by write_sdc, with that register named, so they need no script of ours. The hand-off reads each level's constraints in a fresh session on its netlist (checks/sdc_LEVEL.MODE.txt, R). They read without a warning of their own. At the top, the multicycles on the partitions' clk_half pins also name the 31 treq_desc bits per partition that the partition never reads, so the timer warns 248 times that they are no endpoints. check_setup then reports the five reset inputs without an input delay (they have their maximum delay instead) and, in func, scan_out[9:2] without an output delay (see Open items).
 
 Timing views
 ------------
@@ -263,7 +265,63 @@ Agreement with flat timing
 
 ``make view-check`` times every port of a level twice, flat on the routed netlists with SPEF and the level's generated clocks (scripts/view_check.tcl, SIDE=flat), and on the model alone under a wrapper (SIDE=view), with the same clock pin, port delays of 0 ps, 4 fF loads and no drivers. From each port's worst slack it derives the arc of the model's own kind and compares them per class. A class fails where any port differs by more than 10 ps, or is timed on one side only. It does so twice, without derates on either side (how far the model follows the netlist), and with the constraints' derates on the flat side and the same derates on the model's instance (what a chip team sees). ``make view-check-selftest`` gives it the partition's FF model as its SS model, and the check must fail the nominal setup class, which the right model passes.
 
-VIEW_CHECK_TABLE
+The table gives the worst difference (model minus flat, ps) of each class over all ports, from ``make view-check`` on the hand-off of the ctt_top_final run (R). func and shift give the same figures, since the worst ports are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, corner
+     - setup, nominal
+     - hold, nominal
+     - latest output, nominal
+     - earliest output, nominal
+     - setup, derated
+     - hold, derated
+     - latest output, derated
+     - earliest output, derated
+   * - ctt_top, SS
+     - 0.0
+     - 0.0
+     - -0.3
+     - +38.2
+     - -72.8
+     - -32.7
+     - -0.4
+     - +36.3
+   * - ctt_top, FF
+     - 0.0
+     - 0.0
+     - -0.3
+     - +19.7
+     - -42.0
+     - -21.2
+     - -0.4
+     - +18.7
+   * - ctt_chan, SS
+     - 0.0
+     - 0.0
+     - -0.4
+     - +34.2
+     - -62.7
+     - -18.9
+     - -0.4
+     - +32.5
+   * - ctt_chan, FF
+     - 0.0
+     - 0.0
+     - -0.4
+     - +16.8
+     - -35.4
+     - -11.4
+     - -0.4
+     - +15.9
+
+Without derates the models follow the netlists to within 0.4 ps for every setup, hold and latest output arc, in both modes, so the generated clocks, the gates held open in shift and the parasitics all reach the models. Two classes fail, for causes in the model writer rather than in the design:
+
+- With derates, setup and hold read early, up to 72.8 ps at h0_treq_valid for setup and 32.7 ps at scan_in[3] for hold (ctt_top at SS), because the on-chip variation of the data and clock paths inside the block is not in the model. The difference is about 5% of the data delay plus the clock insertion at each port. A chip team can cover it with 75 ps of setup and 35 ps of hold uncertainty at SS (45 and 25 ps at FF) on the paths to the block's inputs.
+- The earliest output edge reads up to 38.2 ps late at SS (19.7 ps at FF), since the model keeps only the latest path of each output. A chip team should take 40 ps at SS (20 ps at FF) off the block's clock-to-output for hold at the receivers.
+
+Both stand in signoff/pending under view_check.
 
 Power
 -----
