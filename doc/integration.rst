@@ -256,7 +256,9 @@ A chip team using the model must add three things of its own:
 - Its own on-chip variation. The model writer leaves the constraints' 5% derate out, so the arcs are nominal. A derate on the block's instance scales the clock-to-output and clock tree arcs, but not the setup and hold values.
 - A hold margin at the block's outputs. The model has one clock-to-output arc per output, the latest path's, so it reads the earliest output edge too late.
 
-Arcs that start or end at an SRAM macro rest on the kit's typical-only memory views, derated 10% early and late in the constraints, and are estimates. The comment line of every model says so.
+The models carry no power, leakage or design rule limits (maximum transition and capacitance at the pins). The power figures are under Power, and the constraints' 4 fF load and BUFx2 driver stand for the limits the block was closed with.
+
+Arcs whose paths start or end at an SRAM macro rest on the kit's typical-only memory views and are estimates. The constraints derate the memories by 10% early and late, but like every derate that one is not in the models. The comment line of every model says so.
 
 In func, scan_out has no arc, and test_mode and scan_en are constants. The shift models time the chains from scan_in to scan_out at 200 MHz.
 

@@ -21,7 +21,7 @@ describe() {
       name=$(basename "$1" .lib)
       corner=${name##*_}
       rest=${name%_*}
-      echo "timing model of ${rest%_*} in ${rest##*_} mode at $corner, all arcs on clk_root, no OCV inside; SRAM arcs are estimates" ;;
+      echo "timing model of ${rest%_*} in ${rest##*_} mode at $corner, all arcs on clk_root, no OCV inside; arcs through the SRAMs are estimates" ;;
     checks/gds.txt) echo "check that the block GDS holds the partition's own layout in four places" ;;
     checks/sdc_*.txt) echo "constraints read on the sign-off netlist without a warning of their own, and what check_setup reports" ;;
     checks/check_setup_*.txt) echo "check_setup of the constraints on the sign-off netlist" ;;

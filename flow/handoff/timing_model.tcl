@@ -65,7 +65,7 @@ write_timing_model -library_name ${level}_${mode}_${corner} $model.tmp
 
 # Supply pins and the caveat in the library header
 # The model has no supply pins of its own; the LEF abstract has VDD and VSS.
-set memory_note "Paths through the SRAM macros rest on their typical-only views, derated 10% early and late: arcs that start or end at a macro are estimates."
+set memory_note "Arcs whose paths start or end at an SRAM macro rest on its typical-only view and are estimates. No on-chip variation is inside: the model writer leaves the constraints' derates out."
 set file [open $model.tmp]
 set text [read $file]
 close $file
