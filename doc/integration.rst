@@ -147,7 +147,7 @@ Phase outputs
 The ports on clk_half change and are sampled only at every second clk_root edge. The block tells the chip which edges these are. half_phase (north) and hN_treq_phase (south, one per host) come from clk_root registers and are high during exactly the clk_root cycle that ends on a clk_half edge. The host's DMA read engine and the management complex must:
 
 - sample the block's clk_half outputs (hN_treq_ready, hN_treq_tag, s_axi_*ready, s_axi_b*, s_axi_r*, evt_valid, evt_data) at a clk_root rising edge only when the phase output was high just before that edge,
-- change the block's clk_half inputs (hN_treq_valid, hN_treq_desc, the AXI requests and responses' ready, evt_ready) only right after such an edge, so that each value stands for two clk_root cycles.
+- change the block's clk_half inputs (hN_treq_valid, hN_treq_desc, the s_axi valids with their address, data and strobes, s_axi_bready, s_axi_rready, evt_ready) only right after such an edge, so that each value stands for two clk_root cycles.
 
 The five phase outputs are equal in every cycle. They start toggling one clk_root cycle after the block reset ends and never stop while rst_n is high, and a host reset does not disturb them. Logic that runs on a divided clock of its own must align it to half_phase after every block reset. For example, a host whose engine samples hN_treq_ready at an edge where hN_treq_phase was low would count a tag that the block hands out one edge later, and pair the next descriptor with the wrong tag.
 
