@@ -38,8 +38,8 @@ clean:
 # sign-off outputs (after make signoff), and the check of the Liberty views
 # against flat timing. They run in a make of their own, so that no layout
 # stage can start from here.
-.PHONY: handoff view-check view-check-selftest
-handoff view-check view-check-selftest:
+.PHONY: handoff view-check view-check-selftest handoff-gds-selftest
+handoff view-check view-check-selftest handoff-gds-selftest:
 	$(MAKE) --no-print-directory -f flow/handoff.mk $@ CHAN_BUILD=$(CHAN_BUILD) TOP_BUILD=$(TOP_BUILD) \
 	  CHAN_VIEWS=$(CHAN_VIEWS) CHAN_SIGNOFF=$(CHAN_SIGNOFF) TOP_SIGNOFF=$(TOP_SIGNOFF)
 

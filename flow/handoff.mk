@@ -194,3 +194,18 @@ view-check-selftest: $(HANDOFF)/lib/ctt_chan_func_FF.lib $(HANDOFF_WORK)/seq/SS/
 	@grep "nominal input to register setup .*FAIL" $(view_check_selftest)/summary.view.txt || \
 	  { echo "the view check did not fail the nominal setup class"; cat $(view_check_selftest)/summary.*.txt; exit 1; }
 	@echo "the view check failed the fast model given as the slow one, as it must"
+
+# The block's GDS against a partition layout with one shape taken out must
+# fail the merged-GDS check
+gds_selftest = $(HANDOFF_WORK)/gds_selftest
+.PHONY: handoff-gds-selftest
+handoff-gds-selftest: $(HANDOFF)/gds/ctt_top.gds $(HANDOFF)/gds/ctt_chan.gds
+	@mkdir -p $(gds_selftest)
+	@$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  cell = layout.cell("ctt_chan"); layer = next(l for l in layout.layer_indexes() if not cell.shapes(l).is_empty()); \
+	  shapes = cell.shapes(layer); shapes.erase(next(iter(shapes.each()))); layout.write(sys.argv[2])' \
+	  $(HANDOFF)/gds/ctt_chan.gds $(gds_selftest)/ctt_chan.gds
+	@if $(PYTHON_EXE) flow/handoff/gds_check.py $(HANDOFF)/gds/ctt_top.gds $(gds_selftest)/ctt_chan.gds > $(gds_selftest)/check.txt 2>&1; then \
+	  echo "the merged-GDS check passed a partition layout with a shape missing"; exit 1; fi
+	@grep "^FAIL" $(gds_selftest)/check.txt
+	@echo "the merged-GDS check failed the partition layout with a shape missing, as it must"
