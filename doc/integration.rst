@@ -33,7 +33,7 @@ ctt_top is a hard block of 497.45 x 198.99 um with one clock pin. It holds four 
      - both levels' constraints for func and shift, and resolved copies
      - constraints/, read back on the netlist
    * - checks
-     - the merged-GDS check and the constraint reads
+     - the merged-GDS check (the block's GDS must hold the partition's own layout, shape for shape, in four places) and the constraint reads
      - the hand-off's own checks
    * - doc
      - this page and doc/interface.rst

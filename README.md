@@ -72,7 +72,7 @@ runs `make ci`: the function checks of both levels (lock, design, bench, coverag
 | make idle-power, scan-shift, cell-share, floorplan-figures, reset-x | idle power against the workload's, a shift through every chain, the SLVT share, utilization and channel widths, the four-state reset simulation |
 | make handoff | after make signoff: the block's and the partition's GDS, LEF abstracts, timing models in both modes at SS, TT and FF, netlists, SPEF, DEF and constraints in build/handoff, with a manifest (doc/integration.rst) |
 | make view-check | each level's timing models against flat timing at its ports, both modes at SS and FF |
-| make own-checks-selftest, flat-timing-selftest, clock-report-selftest, reset-x-selftest, view-check-selftest | each own check run once on a bad input, where it must fail |
+| make own-checks-selftest, flat-timing-selftest, clock-report-selftest, reset-x-selftest, view-check-selftest, handoff-gds-selftest | each own check run once on a bad input, where it must fail |
 | make bench, bench-chan, mutants | the sign-off function checks |
 | make model | the Murphi models (outside CI) |
 
