@@ -44,7 +44,6 @@ proc stop_check {reason} {
   exit 1
 }
 
-
 # Libraries of the one corner
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set chan_netlist $::env(CHAN_OUT)/layout/final.v
