@@ -200,6 +200,64 @@ task automatic expiry_full_rate(int h);
   s.rotation_cycles = 0;
 endtask
 
+// DR-4 with the clear taken at the start of a stream of inserts. Every tag is
+// first held by an untimed function, and tags 0x100 to 0x13F are then freed,
+// starting at 0x100 + first, so that they are handed out in that order. They
+// are used once with a timeout of one rotation and completed, and exactly one
+// rotation after the first use they are handed out again at the full rate, so
+// each comes back into the slot of its stale bit. The scan at the start of a
+// tick queues a clear for that slot's row, which waits behind the inserts of
+// the tags that are written into the row meanwhile. All of them are withheld
+// and must expire. Ticks are eight clk_qtr cycles, so that the scanner reads a
+// slot's rows at the start of its tick, before the inserts.
+task automatic expiry_stream_same_slot(int h, int func, int first);
+  host_stim s;
+  longint first_push;
+  int count_before;
+  int left;
+
+  s = stim[h];
+  s.forget_reads();
+  s.withhold_percent = 100;
+  count_before = s.handed_out;
+  for (int k = 0; k < TAGS; k++) s.directed.push_back(descriptor(FUNC_UNTIMED, k, 64, 31'(test_rng.next())));
+  for (int n = 0; n < 1200 && s.handed_out < count_before + TAGS; n++) cycles(1);
+  if (s.reads.size() != TAGS) begin
+    fail($sformatf("host %0d: %0d of %0d tags handed out", h, s.reads.size(), TAGS));
+    return;
+  end
+  for (int k = 0; k < 64; k++) schedule_header(h, now_edge + 4 + 4 * k, full_completion(h, s.reads[(first + k) % 64]));
+  for (int n = 0; n < 600 && hosts[h].count_state(S_FREE) < 64; n++) cycles(1);
+  cycles(64);
+
+  // first use, completed in hand-out order
+  s.withhold_percent = 0;
+  s.delay_min = 40;
+  s.delay_max = 40;
+  s.in_order = 1'b1;
+  s.completions_on = 1'b1;
+  first_push = now_edge;
+  count_before = s.handed_out;
+  for (int k = 0; k < 64; k++) s.directed.push_back(descriptor(func, k, 64, 31'(test_rng.next())));
+  for (int n = 0; n < 250 && s.handed_out < count_before + 64; n++) cycles(1);
+  for (int n = 0; n < 250 && hosts[h].count_state(S_FREE) < 64; n++) cycles(1);
+  if (hosts[h].count_state(S_FREE) < 64) fail($sformatf("host %0d: the first 64 reads did not complete", h));
+
+  // second use, one rotation of 16 ticks later
+  s.withhold_percent = 100;
+  while (now_edge < first_push + 16 * 32) cycles(1);
+  count_before = s.reads.size();
+  for (int k = 0; k < 64; k++) s.directed.push_back(descriptor(func, k, 64, 31'(test_rng.next())));
+  for (int n = 0; n < 1500; n += 8) begin
+    cycles(8);
+    left = 0;
+    for (int i = count_before; i < s.reads.size(); i++) if (!read_expired(h, s.reads[i])) left++;
+    if (s.reads.size() == count_before + 64 && left == 0) break;
+  end
+  for (int i = count_before; i < s.reads.size(); i++)
+    if (!read_expired(h, s.reads[i])) fail($sformatf("host %0d tag %03h: no expiry seen", h, 10'h100 + s.reads[i].index));
+endtask
+
 task automatic test_expiry();
   start_link(7, 1);
   expiry_setup();
@@ -257,6 +315,24 @@ task automatic test_expiry();
   cycles(600);
   hosts[0].expiry_margin = 256;
 
+  // DR-4 with the clear queued as a stream of inserts starts
+  settle(2000);
+  reg_write(A_TICK_DIVIDER, 7);
+  set_timeout(10, 16);
+  set_code(74, 10);
+  restart_ticks();
+  fork
+    expiry_stream_same_slot(0, 74, 48);
+    expiry_stream_same_slot(1, 74, 0);
+    expiry_stream_same_slot(2, 74, 16);
+    expiry_stream_same_slot(3, 74, 32);
+  join
+  restart_ticks();
+  for (int h = 0; h < HOSTS; h++) begin
+    stim[h].forget_reads();
+    stim[h].withhold_percent = 0;
+  end
+
   // DR-4 at the full request rate, with ticks of eight clk_qtr cycles
   settle(2000);
   reg_write(A_TICK_DIVIDER, 7);
@@ -284,6 +360,7 @@ task automatic test_race();
   int seen[HOSTS];
   read_t rd;
   int payload;
+  longint restart;
   start_link(7, 1);
   set_timeout(1, 3);
   set_code(90, 1);
@@ -315,6 +392,68 @@ task automatic test_race();
   for (int h = 0; h < HOSTS; h++)
     if (hosts[h].races_delivered + hosts[h].races_expired == 0)
       $display("host %0d: no completion met its expiry in the race window", h);
+
+  // a check against the allocation of its own tag
+  settle(2000);
+  set_timeout(2, 320);
+  set_code(91, 2);
+  set_code(92, 15);
+  restart_ticks();
+  restart = now_edge;
+  for (int h = 0; h < HOSTS; h++) stim[h].probe_period = 0;
+  fork
+    race_check_allocation(0, 91, 92, restart, 1093);
+    race_check_allocation(1, 91, 92, restart, 1093);
+    race_check_allocation(2, 91, 92, restart, 1093);
+    race_check_allocation(3, 91, 92, restart, 1093);
+  join
+  restart_ticks();
+  for (int h = 0; h < HOSTS; h++) stim[h].forget_reads();
+endtask
+
+// A check that meets the allocation of its own tag. Tags 0x10A to 0x115 are
+// handed out together, so that they share a wheel slot, with a timeout far
+// beyond the run, and every other tag is held by an untimed function. Each
+// rotation the scanner hands their row to the record pipeline, which checks
+// one bit every three cycles. Once per rotation the highest tag still in the
+// row is completed shortly before its check, and the request that waits for a
+// free tag takes it again at once with the untimed function. Its allocation
+// then lands on the check, give or take three cycles over six rotations. The
+// check must see the tag untimed and leave it. The header times come from the
+// RTL: a header 1093 cycles after the tick count restarts frees tag 0x115 18
+// cycles before its check, and each round's tag is checked 509 cycles after
+// the one before, one rotation less one place in the row.
+task automatic race_check_allocation(int h, int f_block, int f_untimed, longint restart_edge, int lead);
+  host_stim s;
+  read_t rd;
+  longint due;
+  int count_before;
+
+  s = stim[h];
+  s.forget_reads();
+  s.withhold_percent = 100;
+  s.completions_on = 1'b0;
+  count_before = s.handed_out;
+  for (int k = 0; k < TAGS; k++)
+    s.directed.push_back(descriptor((k >= 10 && k < 22) ? f_block : f_untimed, k, 64, 31'(test_rng.next())));
+  for (int n = 0; n < 1200 && s.handed_out < count_before + TAGS; n++) cycles(1);
+  if (s.reads.size() != TAGS) begin
+    fail($sformatf("host %0d: %0d of %0d tags handed out", h, s.reads.size(), TAGS));
+    return;
+  end
+  for (int r = 0; r < 6; r++) begin
+    rd = s.reads[21 - r];
+    due = restart_edge + lead + 509 * r + (r - 3);
+    if (now_edge > due - 40) begin
+      fail($sformatf("host %0d: setup of the check race took too long", h));
+      return;
+    end
+    while (now_edge < due - 40) cycles(1);
+    s.directed.push_back(descriptor(f_untimed, r, 64, 31'(test_rng.next())));
+    while (now_edge < due) cycles(1);
+    schedule_header(h, now_edge, full_completion(h, rd));
+    cycles(60);
+  end
 endtask
 
 // evt_ready held low: the log fills, expiries wait, completion events are lost

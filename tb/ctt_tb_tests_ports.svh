@@ -105,6 +105,76 @@ task automatic test_host_reset();
   host_reset_held_lookups(f_timed, f_untimed);
   for (int h = 0; h < HOSTS; h++) stim[h].completions_on = 1'b1;
   complete_all(3000);
+
+  background_on = 1'b1;
+  fork
+    begin
+      background_busy = 1'b1;
+      while (background_on) reg_write(A_FUNCTION + 16'(4 * (f_timed / 8 + 1)), test_rng.next() | 32'h1111_1111);
+      background_busy = 1'b0;
+    end
+  join_none
+  fork
+    host_reset_first_tags(0, f_timed, f_untimed);
+    host_reset_first_tags(1, f_timed, f_untimed);
+    host_reset_first_tags(2, f_timed, f_untimed);
+    host_reset_first_tags(3, f_timed, f_untimed);
+  join
+  stop_background();
+endtask
+
+// DR-6 for the tags that come first after a reset. Tags 0x100 to 0x103 are
+// used and completed, 0x100 last, so that the whole free order passes before
+// they are handed out again, at its end and with a timeout of one tick, while
+// table writes hold their lookups. A short host reset follows at once, and the
+// first four tags after it are the same ones with an untimed function.
+task automatic host_reset_first_tags(int h, int f_timed, int f_untimed);
+  host_stim s;
+  read_t rd;
+  read_t rds[$];
+  int count_before;
+  s = stim[h];
+  s.forget_reads();
+  s.withhold_percent = 100;
+  host_reset_start(h);
+  cycles(4);
+  host_reset_end(h);
+  for (int k = 0; k < 4; k++) begin
+    request_one(h, f_untimed, 64, rd);
+    if (rd == null) return;
+    rds.push_back(rd);
+  end
+  cycles(40);
+  for (int k = 1; k <= 4; k++) schedule_header(h, now_edge + 4 * k, full_completion(h, rds[k % 4]));
+  for (int n = 0; n < 200 && hosts[h].count_state(S_FREE) < TAGS; n++) cycles(1);
+
+  // The reset pin falls before the edge after the last hand-out, the earliest
+  // at which that lookup still leaves the partition.
+  count_before = s.handed_out;
+  for (int k = 0; k < TAGS; k++)
+    s.directed.push_back(descriptor((k < TAGS - 4) ? f_untimed : f_timed, k % 512, 64, 31'(test_rng.next())));
+  for (int n = 0; n < 2000 && s.handed_out < count_before + TAGS; n++) begin
+    @(negedge clk_root);
+    #0.2;
+  end
+  if (s.handed_out < count_before + TAGS) begin
+    fail($sformatf("host %0d: %0d of %0d tags handed out", h, s.handed_out - count_before, TAGS));
+    return;
+  end
+  host_reset_start(h);
+  cycles(1);
+  host_reset_end(h);
+  cycles(3);
+  for (int k = 0; k < 4; k++) s.directed.push_back(descriptor(f_untimed, k, 64, 31'(test_rng.next())));
+  for (int n = 0; n < 200 && s.handed_out < count_before + TAGS + 4; n++) cycles(1);
+  cycles(300);
+
+  // drop them all
+  s.directed.delete();
+  host_reset_start(h);
+  cycles(2);
+  host_reset_end(h);
+  cycles(40);
 endtask
 
 // DR-6 with the lookups held up: back-to-back table writes keep the replicas
@@ -217,6 +287,69 @@ task automatic test_block_reset();
   for (int h = 0; h < HOSTS; h++) reg_check(A_LOST_COUNT + 16'(4 * h));
   cycles(1000);
   complete_all(3000);
+
+  block_reset_hosts_held();
+endtask
+
+// Every host pin held low through a block reset and past the clearing of the
+// function table. The partitions' wheels are cleared only once their own reset
+// ends, and a tag handed out before that would lose its wheel bit, so each
+// host's first tags must still expire on time. The interface's 24 cycles from
+// hN_rst_n to hN_treq_ready are not checked here: the RTL clears the wheel for
+// 64 clk_half cycles after this reset ends and first raises treq_ready after
+// about 140 cycles, which runs/mutants.rst records as an open point.
+task automatic block_reset_hosts_held();
+  longint e;
+  int count_before[HOSTS];
+
+  settle(2000);
+  for (int h = 0; h < HOSTS; h++) host_reset_start(h);
+  cycles(4);
+  rst_n = 1'b0;
+  e = now_edge;
+  block_in_reset = 1'b1;
+  block_quiet_until = e + 12;
+  regs.reset_all();
+  for (int h = 0; h < HOSTS; h++) begin
+    hosts[h].block_reset(e);
+    stim[h].forget_reads();
+    hosts[h].q_min = 16;
+    hosts[h].q_max = 16;
+  end
+  cycles(20);
+  rst_n = 1'b1;
+  release_edge = now_edge;
+  ready_not_before = now_edge + 512;
+  block_in_reset = 1'b0;
+  u_axi.first_ready_edge = -1;
+  for (int h = 0; h < HOSTS; h++) hosts[h].purge_optional();
+
+  // registers once the table is cleared, with the hosts still in reset
+  cycles(600);
+  reg_write(A_TICK_DIVIDER, 7);
+  reg_write(A_QUARANTINE, 1);
+  set_quarantine_model(1);
+  set_code(90, 1);
+  cycles(40);
+
+  // the tick counts start at the release, with ticks of the new length
+  for (int h = 0; h < HOSTS; h++) begin
+    hosts[h].ticks.count_cleared();
+    stim[h].withhold_percent = 100;
+    hosts[h].strict_expiry = 1'b1;
+    count_before[h] = stim[h].handed_out;
+    for (int k = 0; k < 3; k++) stim[h].directed.push_back(descriptor(90, k, 64, 31'(test_rng.next())));
+    host_reset_end(h);
+  end
+  for (int n = 0; n < 400; n++) cycles(1);
+  for (int h = 0; h < HOSTS; h++) begin
+    if (stim[h].handed_out != count_before[h] + 3)
+      fail($sformatf("host %0d: %0d of 3 tags handed out after its reset", h, stim[h].handed_out - count_before[h]));
+    else
+      $display("host %0d: treq_ready rose %0d cycles after h%0d_rst_n, which was held through the block reset (not checked)",
+               h, stim[h].first_ready_edge - host_release_edge[h], h);
+  end
+  cycles(600);
 endtask
 
 task automatic test_axi();
