@@ -14,9 +14,9 @@ ctt_chan 92 keeps the lookup epoch at 0, so an answer looked up before a host re
 
 ctt_top 99 lets treq_ready rise while the wheel is still being cleared. That happens only when a host reset is held through the block reset and past the clearing of the function table, since the wheel clearing starts when the partition's own reset ends. ``block_reset_hosts_held`` in ``test=block_reset`` does that, and the mutant hands out three tags whose wheel inserts are dropped, so they never expire.
 
-ctt_top 24 lets a clear remove the bit of a timed tag that is live in the clear's own slot (DR-4). It needs a clear queued from a scan while the tag was free, then the tag's insert into the same row before the clear gets the write port. ``expiry_stream_same_slot`` in ``test=expiry`` uses tags 0x100 to 0x13F once with a timeout of one rotation and hands them out again at the full rate exactly one rotation later, with ticks of eight clk_qtr cycles, so that the scan at the start of a tick queues a clear for a row that the stream then writes into. The clear waits until the stream ends, and the mutant clears the bits of about twelve withheld tags, 0x104 among them.
+ctt_top 24 lets a clear remove the bit of a timed tag that is live in the clear's own slot (DR-4). It needs a clear queued from a scan while the tag was free, then the tag's insert into the same row before the clear gets the write port. ``expiry_stream_same_slot`` in ``test=expiry`` uses tags 0x100 to 0x13F once with a timeout of one rotation and hands them out again at the full rate exactly one rotation later, with ticks of eight clk_qtr cycles, so that the scan at the start of a tick queues a clear for a row that the stream then writes into. That clear waits until the stream ends, and by then about twelve withheld tags of its row are live in its slot. The mutant changes column 4 of the row alone, and host 0 starts its stream so that 0x104 is among the twelve, while the other hosts start at other places in the row.
 
-ctt_top 96 inverts the untimed flag that the update stage takes from an allocation landing between its tag-state read and the update. A check then meets the allocation of its own tag, as untimed, and expires it. ``race_check_allocation`` in ``test=race`` holds a row of twelve live tags in one slot, completes the highest of them shortly before its check, and lets a waiting request take it again with an untimed function, once per rotation over six rotations and three cycles either side of the calibrated phase. The RTL sees the allocation in three of the six rounds and leaves the tag, the mutant expires it.
+ctt_top 96 inverts the untimed flag that the update stage takes from an allocation landing between its tag-state read and the update. A check then meets the allocation of its own tag, as untimed, and expires it. ``race_check_allocation`` in ``test=race`` holds a row of twelve live tags in one slot, completes the highest of them shortly before its check, and lets a waiting request take it again with an untimed function, once per rotation over six rotations, from three cycles before the measured phase to two after it. The RTL sees the allocation land on the check in three of the six rounds and leaves the tag, the mutant expires it.
 
 The host-reset case ``host_reset_mid_checks`` was tried for ctt_top 21 and dropped: that mutant touches only the reset of ``check_index``, which is never read before it is loaded again.
 
