@@ -37,6 +37,40 @@ add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch {0.34 0.08}
 
+# Pin band over each partition's north edge
+# Signal wires drop to the partitions' north pins on M5 and M6. Straps on
+# either layer at the pin edge left spacing markers that the router could not
+# clear, so the M5 and M6 straps are cut around obstructions laid over the
+# pins, from half the memories' pin clearance west of the first pin to as far
+# east of the last, and the obstructions go again once the grid stands.
+set chan [[ord::get_db] findMaster $chan_master]
+set pin_west [microns [$chan getWidth]]
+set pin_east 0.0
+foreach mterm [$chan getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} continue
+  set box [$mterm getBBox]
+  if {[$box yMax] == [$chan getHeight]} {
+    set pin_west [expr {min($pin_west, [microns [$box xMin]])}]
+    set pin_east [expr {max($pin_east, [microns [$box xMax]])}]
+  }
+}
+set band_margin [expr {$memory_pin_clearance / 2}]
+set band_obstructions {}
+foreach partition [instances_of $chan_master] {
+  set box [$partition getBBox]
+  set x0 [expr {[microns [$box xMin]] + $pin_west - $band_margin}]
+  set x1 [expr {[microns [$box xMin]] + $pin_east + $band_margin}]
+  set edge [microns [$box yMax]]
+  foreach layer {M5 M6} {
+    lappend band_obstructions [odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
+      [dbu $x0] [dbu [expr {$edge - $pin_band_below}]] [dbu $x1] [dbu [expr {$edge + $pin_band_above}]]]
+  }
+}
+
 pdngen
+
+foreach obstruction $band_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 
 save_stage $build/2_pdn.odb

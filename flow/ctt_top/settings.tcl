@@ -60,6 +60,10 @@ set m6_offset 2.7
 set m7_width 0.544
 set m7_pitch 10.8
 set m7_offset 5.4
+# Reach of the band without M5 or M6 straps at the partitions' north pin
+# edge, below it and above it
+set pin_band_below 1.08
+set pin_band_above 2.16
 
 # Placement
 set place_density 0.55
