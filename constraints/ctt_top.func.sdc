@@ -94,10 +94,19 @@ set_multicycle_path -hold -end 1 -from [get_clocks clk_half] -to $chan_half_inpu
 set_multicycle_path -setup -start 2 -through $chan_half_outputs -to [get_clocks clk_half]
 set_multicycle_path -hold -start 1 -through $chan_half_outputs -to [get_clocks clk_half]
 
+# Scan
 # Scan inputs reach the first flop of each chain, whose scan input is not
 # selected here
 set_input_delay {*}$root_outside -max 600 [get_ports {scan_in[*]}]
 set_input_delay {*}$root_outside -min 0 [get_ports {scan_in[*]}]
+
+# Every chain ends in an AND with test_mode, in the top and in each
+# partition, so the scan outputs hold 0 here. The partitions' views have no
+# function to show that, so the value is set on their scan_out pins.
+set_case_analysis 0 [get_pins {u_chan*/scan_out[*]}]
+# The scan outputs keep the budget of the north edge's other clk_root output
+set_output_delay {*}$root_outside -max 825 [get_ports {scan_out[*]}]
+set_output_delay {*}$root_outside -min 0 [get_ports {scan_out[*]}]
 
 # Resets
 # rst_n and the host resets are asynchronous. Each meets only the first stage

@@ -60,12 +60,15 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.sig
 	cp $(top_synth_results)/1_2_yosys.v $@
 
 # Partition views: the LEF abstract, and a Liberty model for each of the slow,
-# typical and fast corners, each written in a session of its own from the
-# partition's SDC without its port drivers
-$(CHAN_VIEWS)/ctt_chan.views.sdc: constraints/ctt_chan.func.sdc FORCE
+# typical and fast corners in each mode (ctt_chan_CORNER.lib in func,
+# ctt_chan_shift_CORNER.lib in shift), each written in a session of its own
+# from the partition's SDC of that mode without its port drivers
+$(CHAN_VIEWS)/ctt_chan.%.views.sdc: constraints/ctt_chan.%.sdc FORCE
 	@mkdir -p $(CHAN_VIEWS)
-	@grep -v '^set_driving_cell' constraints/ctt_chan.func.sdc > $@.new
+	@grep -v '^set_driving_cell' $< > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+chan_view_sdcs = $(CHAN_VIEWS)/ctt_chan.func.views.sdc $(CHAN_VIEWS)/ctt_chan.shift.views.sdc
 
 ifeq ($(CHAN_VIEW_STAGE),provisional)
 $(CHAN_VIEWS)/views.sig: $(CHAN_VIEWS)/ctt_chan_ports.sv FORCE
@@ -80,13 +83,21 @@ chan_view_db = $(CHAN_BUILD)/$(CHAN_VIEW_STAGE).odb
 
 chan_view_spef = $(wildcard $(CHAN_BUILD)/$(CHAN_VIEW_STAGE).spef)
 
-$(CHAN_VIEWS)/views.sig: $(chan_view_db) $(CHAN_VIEWS)/ctt_chan.views.sdc FORCE
-	@$(SIGNATURE) $@ $(chan_view_db) $(chan_view_spef) $(CHAN_VIEWS)/ctt_chan.views.sdc flow/ctt_top/chan_views.tcl -- $(CHAN_VIEW_STAGE)
+$(CHAN_VIEWS)/views.sig: $(chan_view_db) $(chan_view_sdcs) FORCE
+	@$(SIGNATURE) $@ $(chan_view_db) $(chan_view_spef) $(chan_view_sdcs) flow/ctt_top/chan_views.tcl -- $(CHAN_VIEW_STAGE)
 
+chan_view_session = VIEW_MODE=$(1) VIEW_CORNER=$(2) CHAN_DB=$(chan_view_db) $(top_openroad) flow/ctt_top/chan_views.tcl
+
+# The slow func session writes the LEF and the clock arrivals, and runs last,
+# so that a session that fails leaves no LEF and the views are made again
 $(CHAN_VIEWS)/ctt_chan.lef: $(CHAN_VIEWS)/views.sig
-	$(call top_timed,$(CHAN_VIEWS)/logs,views_slow,VIEW_CORNER=slow CHAN_DB=$(chan_view_db) $(top_openroad) flow/ctt_top/chan_views.tcl)
-	$(call top_timed,$(CHAN_VIEWS)/logs,views_typical,VIEW_CORNER=typical CHAN_DB=$(chan_view_db) $(top_openroad) flow/ctt_top/chan_views.tcl)
-	$(call top_timed,$(CHAN_VIEWS)/logs,views_fast,VIEW_CORNER=fast CHAN_DB=$(chan_view_db) $(top_openroad) flow/ctt_top/chan_views.tcl)
+	@rm -f $@
+	$(call top_timed,$(CHAN_VIEWS)/logs,views_shift_slow,$(call chan_view_session,shift,slow))
+	$(call top_timed,$(CHAN_VIEWS)/logs,views_shift_typical,$(call chan_view_session,shift,typical))
+	$(call top_timed,$(CHAN_VIEWS)/logs,views_shift_fast,$(call chan_view_session,shift,fast))
+	$(call top_timed,$(CHAN_VIEWS)/logs,views_typical,$(call chan_view_session,func,typical))
+	$(call top_timed,$(CHAN_VIEWS)/logs,views_fast,$(call chan_view_session,func,fast))
+	$(call top_timed,$(CHAN_VIEWS)/logs,views_slow,$(call chan_view_session,func,slow))
 endif
 
 # ctt_top stages: $(call top_stage,NAME,SCRIPT,INPUT,MORE_INPUTS)
@@ -108,7 +119,7 @@ $(eval $(call top_stage,2_pdn,pdn,$(TOP_BUILD)/2_scan.odb))
 $(eval $(call top_stage,3_gpl,global_place,$(TOP_BUILD)/2_pdn.odb))
 $(eval $(call top_stage,3_scan,scan_stitch,$(TOP_BUILD)/3_gpl.odb,flow/scripts/scan.tcl))
 $(eval $(call top_stage,3_place,place,$(TOP_BUILD)/3_scan.odb))
-$(eval $(call top_stage,4_cts,cts,$(TOP_BUILD)/3_place.odb))
+$(eval $(call top_stage,4_cts,cts,$(TOP_BUILD)/3_place.odb,$(CHAN_VIEWS)/ctt_chan_slow.clocks))
 $(eval $(call top_stage,5_route,route,$(TOP_BUILD)/4_cts.odb))
 $(eval $(call top_stage,6_final,final,$(TOP_BUILD)/5_route.odb))
 
