@@ -55,11 +55,13 @@ foreach clock [all_clocks] {
   }
 }
 
-# Mean late arrival of each clock at its registers and memories, from the
-# clk_root pin, for the top's clock tree: the sinks of a clock are those that
-# its gate reaches through buffers alone.
+# Mean arrival of each clock at its registers and memories, from the
+# clk_root pin, for the top's clock tree: late at the slow and typical
+# corners, early at the fast one. The sinks of a clock are those that its
+# gate reaches through buffers alone.
 proc write_clock_arrivals {file} {
-  global gate_clocks
+  global gate_clocks corner
+  set side [expr {$corner eq "fast" ? "arrival_min_rise" : "arrival_max_rise"}]
   sta::worst_slack_cmd max
   set sinks [dict create]
   set nets [list [list [[[ord::get_db_block] findBTerm clk_root] getNet] clk_root]]
@@ -76,7 +78,7 @@ proc write_clock_arrivals {file} {
       } elseif {[string match BUF* $master]} {
         lappend nets [list [[$inst findITerm Y] getNet] $clock]
       } elseif {![string match ICG* $master]} {
-        dict lappend sinks $clock [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+        dict lappend sinks $clock [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] $side]
       }
     }
   }

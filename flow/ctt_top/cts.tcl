@@ -172,6 +172,26 @@ proc view_insertion {lib side} {
 set chan_insertion [view_insertion $views/ctt_chan_slow.lib max]
 set chan_insertion_fast [view_insertion $views/ctt_chan_fast.lib min]
 
+# Mean arrival of each of the partition's clocks at its registers, from its
+# clk_root pin at the slow corner, as written with the views. The top's
+# clk_half registers aim at the partition's clk_half, and its clk_root
+# registers at the partition's clk_root. Provisional views carry no tree, so
+# the view's insertion stands in for both.
+proc read_chan_clocks {corner insertion} {
+  global views
+  set clocks [dict create clk_half $insertion clk_root $insertion]
+  if {[file exists $views/ctt_chan_$corner.clocks]} {
+    set file [open $views/ctt_chan_$corner.clocks]
+    foreach line [split [string trim [read $file]] \n] {
+      dict set clocks [lindex $line 0] [lindex $line 1]
+    }
+    close $file
+  }
+  return $clocks
+}
+set chan_clocks [read_chan_clocks slow $chan_insertion]
+set chan_clocks_fast [read_chan_clocks fast $chan_insertion_fast]
+
 # Clock pins of the top's registers on one clock. clk_root also reaches the
 # clk_half registers through the gate, so its own are those that clk_half
 # does not reach.
@@ -198,18 +218,20 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
+# Arrival of each group against the partitions' pins: the partitions' own
+# pins, and the top's registers less the partition's arrival of their clock
 proc group_arrival {group} {
-  global chan_insertion partition_pins
+  global chan_clocks partition_pins leaves
   switch $group {
     partitions {
       set pins [lmap iterm $partition_pins {get_pins [[$iterm getInst] getName]/clk_root}]
-      return [expr {[mean [late_arrivals $pins]] + $chan_insertion}]
+      return [mean [late_arrivals $pins]]
     }
     gate {
-      return [mean [late_arrivals [register_clock_pins clk_half]]]
+      return [expr {[tcl::mathfunc::max {*}[dict values [leaf_means $leaves]]] - [dict get $chan_clocks clk_half]}]
     }
     registers {
-      return [mean [late_arrivals [register_clock_pins clk_root]]]
+      return [expr {[mean [late_arrivals [register_clock_pins clk_root]]] - [dict get $chan_clocks clk_root]}]
     }
   }
 }
@@ -231,13 +253,70 @@ proc stage_driving {pin} {
   return [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
 }
 
+# Leaves below the gate
+# The tree builder balances the tree below the gate by its levels, not by its
+# wires, and its leaves came out 56 ps apart across the strip, the west ones
+# late. A register that the builder left far from its leaf buffer moves to
+# the nearest leaf. The balance below then judges the gate by its latest
+# leaf, and the other leaves are evened out after it.
+proc clock_leaves {} {
+  set leaves [dict create]
+  foreach pin [register_clock_pins clk_half] {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    dict lappend leaves [get_full_name [get_cells -of_objects $driver]] $pin
+  }
+  return $leaves
+}
+
+proc leaf_means {leaves} {
+  return [dict map {leaf pins} $leaves {mean [late_arrivals $pins]}]
+}
+
+proc inst_location {name} {
+  lassign [[[ord::get_db_block] findInst $name] getLocation] x y
+  return [list [microns $x] [microns $y]]
+}
+
+set leaves [clock_leaves]
+set leaf_xy [dict map {leaf pins} $leaves {inst_location $leaf}]
+set moved 0
+dict for {leaf pins} $leaves {
+  lassign [dict get $leaf_xy $leaf] lx ly
+  foreach pin $pins {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [inst_location [$inst getName]] px py
+    if {abs($px - $lx) + abs($py - $ly) <= $clock_leaf_reach} continue
+    set nearest $leaf
+    set best [expr {abs($px - $lx) + abs($py - $ly)}]
+    dict for {other xy} $leaf_xy {
+      lassign $xy ox oy
+      if {abs($px - $ox) + abs($py - $oy) < $best} {
+        set nearest $other
+        set best [expr {abs($px - $ox) + abs($py - $oy)}]
+      }
+    }
+    if {$nearest eq $leaf} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq $net} {
+        $iterm disconnect
+        $iterm connect [[[[ord::get_db_block] findInst $nearest] findITerm Y] getNet]
+      }
+    }
+    incr moved
+  }
+}
+estimate_parasitics -placement
+set leaves [clock_leaves]
+puts [format "leaves: %d below the gate, %d registers moved to a nearer leaf" [dict size $leaves] $moved]
+
 set delay_pins [dict create \
   partitions [get_pins {clock_branch_west/A clock_branch_east/A}] \
   gate [get_pins [$gate getName]/CLK] \
   registers [get_pins clock_top_tap/A]]
 set arrivals [dict map {group pin} $delay_pins {group_arrival $group}]
 set target [tcl::mathfunc::max {*}[dict values $arrivals]]
-puts [format "balance: partition insertion %.1f ps, arrivals %s, target %.1f ps" $chan_insertion $arrivals $target]
+puts [format "balance: partition clocks %s, arrivals at the partitions' pins %s, target %.1f ps" $chan_clocks $arrivals $target]
 
 dict for {group pin} $delay_pins {
   set arrival [dict get $arrivals $group]
@@ -274,12 +353,18 @@ dict for {group pin} $delay_pins {
   puts [format "balance: %s %d stages, %.1f ps against %.1f" $group $stages [group_arrival $group] $target]
 }
 
+# Target of the leaves: the partitions' clk_half arrival, or the latest leaf
+# where that is later
+set pins [lmap iterm $partition_pins {get_pins [[$iterm getInst] getName]/clk_root}]
+set latest [expr {max([tcl::mathfunc::max {*}[dict values [leaf_means $leaves]]], [mean [late_arrivals $pins]] + [dict get $chan_clocks clk_half])}]
+set step $clock_leaf_stage
+
 # Each memory gets a buffer of its own, since its clock pin alone would load
 # a leaf net by 25 fF. The buffer hangs on the register tree nearby, on a
 # leaf net or a net up to two levels above it, whichever brings the memory
-# closest to the registers' mean.
+# closest to the leaves' target with whole leaf stages, and then counts as a
+# leaf. A net that leaves the memory late is taken last.
 set register_pins_half [register_clock_pins clk_half]
-set register_mean [mean [late_arrivals $register_pins_half]]
 set buffer_master [[ord::get_db] findMaster $clock_memory_buffer]
 set index 0
 foreach iterm $memory_pins {
@@ -319,16 +404,50 @@ foreach iterm $memory_pins {
   foreach {net distance} $candidates {
     $input connect $net
     estimate_parasitics -placement
-    set gap [expr {abs([get_property [get_pins $name/clk] arrival_max_rise] - $register_mean)}]
-    if {$best eq "" || $gap < $best_gap} {
+    set gap [expr {$latest - [get_property [get_pins $name/clk] arrival_max_rise]}]
+    if {$gap >= -$step / 2} {
+      set score [expr {abs($gap - $step * max(0, round($gap / $step)))}]
+    } else {
+      set score [expr {1000 - $gap}]
+    }
+    if {$best eq "" || $score < $best_score} {
       set best $net
-      set best_gap $gap
+      set best_score $score
       set best_distance $distance
     }
     $input disconnect
   }
   $input connect $best
-  puts [format "clock: %s on %s, %.1f um away, %.1f ps from the registers' mean" $name [$best getName] $best_distance $best_gap]
+  dict set leaves [$buffer getName] [list [get_pins $name/clk]]
+  puts [format "clock: %s on %s, %.1f um away, %.1f ps early" $name [$best getName] $best_distance \
+    [expr {$latest - [get_property [get_pins $name/clk] arrival_max_rise]}]]
+}
+estimate_parasitics -placement
+
+# Leaves evened out
+# Each pass puts a delay stage ahead of every leaf that is early by more than
+# half a stage (as measured on the pass before) against the target. When
+# every leaf is early, the stage goes ahead of the gate instead.
+for {set pass 1} {$pass <= 8} {incr pass} {
+  set means [leaf_means $leaves]
+  set early [dict filter $means script {leaf value} {expr {$latest - $value > $step / 2}}]
+  puts [format "leaves: pass %d, %.1f to %.1f ps against %.1f, %d early" $pass \
+    [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $latest [dict size $early]]
+  if {![dict size $early]} break
+  set inputs [lmap leaf [dict keys $early] {get_pins $leaf/A}]
+  if {[dict size $early] == [dict size $means]} {
+    set inputs [list [get_pins [$gate getName]/CLK]]
+  }
+  set index 0
+  foreach input $inputs {
+    set inst [get_full_name [get_cells -of_objects $input]]
+    insert_buffer -buffer_cell $clock_leaf_delay_cell -net [get_full_name [get_nets -of_objects $input]] -load_pins $input \
+      -location [inst_location $inst] -buffer_name clock_leaf_delay_${pass}_$index -net_name clock_leaf_delay_${pass}_${index}_net
+    incr index
+  }
+  estimate_parasitics -placement
+  set later [leaf_means $leaves]
+  set step [mean [lmap leaf [dict keys $early] {expr {[dict get $later $leaf] - [dict get $early $leaf]}}]]
 }
 
 detailed_placement
@@ -336,15 +455,15 @@ estimate_parasitics -placement
 
 # Late arrivals at the slow corner and early ones at the fast corner
 proc report_clock_arrivals {file} {
-  global partition_pins chan_insertion chan_insertion_fast
+  global partition_pins chan_clocks chan_clocks_fast
   set out [open $file w]
   puts $out [format "%-34s %6s %8s %8s %8s %10s" "clock sinks" count min mean max "fast mean"]
   foreach iterm $partition_pins {
     set name [[$iterm getInst] getName]
     set pin [get_pins $name/clk_root]
-    set slow [expr {[get_property $pin arrival_max_rise] + $chan_insertion}]
-    set fast [expr {[get_property $pin arrival_min_rise] + $chan_insertion_fast}]
-    puts $out [format "%-34s %6d %8.1f %8.1f %8.1f %10.1f" "$name registers (by its view)" 1 $slow $slow $slow $fast]
+    set slow [expr {[get_property $pin arrival_max_rise] + [dict get $chan_clocks clk_half]}]
+    set fast [expr {[get_property $pin arrival_min_rise] + [dict get $chan_clocks_fast clk_half]}]
+    puts $out [format "%-34s %6d %8.1f %8.1f %8.1f %10.1f" "$name clk_half (by its views)" 1 $slow $slow $slow $fast]
   }
   set memories {}
   foreach pin [get_pins -hierarchical */clk] {

@@ -89,6 +89,11 @@ set clock_repeater_distance 150
 # Delay stages for the balance, the last one sized to close the gap
 set clock_delay_cell BUFx4_ASAP7_75t_L
 set clock_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+# Leaves below the top's clock gate: reach of a leaf buffer, and the delay
+# stage that evens them out, with its delay at SS until measured
+set clock_leaf_reach 40
+set clock_leaf_delay_cell BUFx2_ASAP7_75t_L
+set clock_leaf_stage 18
 # Each memory's clock buffer hangs on one of the register tree's nets near it
 set clock_memory_buffer BUFx12_ASAP7_75t_L
 set memory_clock_candidates 4
