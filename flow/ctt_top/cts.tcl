@@ -253,6 +253,36 @@ proc stage_driving {pin} {
   return [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
 }
 
+proc inst_location {name} {
+  lassign [[[ord::get_db_block] findInst $name] getLocation] x y
+  return [list [microns $x] [microns $y]]
+}
+
+# Branches of the H-tree
+# The root net also feeds the top's tap and gate, which can leave one branch
+# of the trunk later than the other (20 ps once the tap stood 53 um east of
+# the root). Delay stages go ahead of the earlier branch until its two
+# partitions are within half a leaf stage of the other two.
+set branch_pins [dict create \
+  clock_branch_west [lmap iterm [lrange $partition_pins 0 1] {get_pins [[$iterm getInst] getName]/clk_root}] \
+  clock_branch_east [lmap iterm [lrange $partition_pins 2 3] {get_pins [[$iterm getInst] getName]/clk_root}]]
+set step $clock_leaf_stage
+for {set stage 1} {$stage <= 4} {incr stage} {
+  set means [dict map {branch pins} $branch_pins {mean [late_arrivals $pins]}]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set early [dict filter $means script {branch value} {expr {$latest - $value > $step / 2}}]
+  puts [format "branches: %s" $means]
+  if {![dict size $early]} break
+  dict for {branch value} $early {
+    set input [get_pins $branch/A]
+    insert_buffer -buffer_cell $clock_leaf_delay_cell -net [get_full_name [get_nets -of_objects $input]] -load_pins $input \
+      -location [inst_location $branch] -buffer_name clock_branch_delay_$stage -net_name clock_branch_delay_${stage}_net
+  }
+  estimate_parasitics -placement
+  set later [dict map {branch pins} $branch_pins {mean [late_arrivals $pins]}]
+  set step [mean [lmap branch [dict keys $early] {expr {[dict get $later $branch] - [dict get $early $branch]}}]]
+}
+
 # Leaves below the gate
 # The tree builder balances the tree below the gate by its levels, not by its
 # wires, and its leaves came out 56 ps apart across the strip, the west ones
@@ -270,11 +300,6 @@ proc clock_leaves {} {
 
 proc leaf_means {leaves} {
   return [dict map {leaf pins} $leaves {mean [late_arrivals $pins]}]
-}
-
-proc inst_location {name} {
-  lassign [[[ord::get_db_block] findInst $name] getLocation] x y
-  return [list [microns $x] [microns $y]]
 }
 
 set leaves [clock_leaves]
@@ -360,10 +385,11 @@ set latest [expr {max([tcl::mathfunc::max {*}[dict values [leaf_means $leaves]]]
 set step $clock_leaf_stage
 
 # Each memory gets a buffer of its own, since its clock pin alone would load
-# a leaf net by 25 fF. The buffer hangs on the register tree nearby, on a
-# leaf net or a net up to two levels above it, whichever brings the memory
-# closest to the leaves' target with whole leaf stages, and then counts as a
-# leaf. A net that leaves the memory late is taken last.
+# a leaf net by 25 fF. The buffer hangs on the register tree nearby, on a net
+# one to three levels above a leaf, whichever brings the memory closest to
+# the leaves' target with whole leaf stages, and then counts as a leaf. A net
+# that leaves the memory late is taken last. A leaf's own net is never taken,
+# since the stages that even out that leaf would delay the memory too.
 set register_pins_half [register_clock_pins clk_half]
 set buffer_master [[ord::get_db] findMaster $clock_memory_buffer]
 set index 0
@@ -391,11 +417,11 @@ foreach iterm $memory_pins {
   }
   set candidates {}
   foreach {net distance} [lrange [lsort -stride 2 -index 1 -real $distances] 0 [expr {2 * $memory_clock_candidates - 1}]] {
-    for {set level 0} {$level < 3 && $net ne "NULL"} {incr level} {
-      lappend candidates $net $distance
+    for {set level 0} {$level < 3} {incr level} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} break
       set net [[[$driver getInst] findITerm A] getNet]
+      lappend candidates $net $distance
     }
   }
 
