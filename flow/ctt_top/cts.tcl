@@ -128,16 +128,10 @@ foreach iterm $partition_pins branch [list $west $west $east $east] branch_x [li
 }
 
 # The top's taps: its clock gate on the root net, and a tap for its clk_root
-# registers at their centre
+# registers beside the root
 $gate_pin connect $root_out
-set x 0.0
-set y 0.0
-foreach iterm $register_pins {
-  lassign [pin_centre $iterm] px py
-  set x [expr {$x + $px / [llength $register_pins]}]
-  set y [expr {$y + $py / [llength $register_pins]}]
-}
-set top_tap [clock_node clock_top_tap $x $y $root_out]
+set top_tap [clock_node clock_top_tap $root_x [expr {$root_y - 1.0}] $root_out]
+set gate_location [$gate getLocation]
 foreach iterm $register_pins {
   $iterm connect $top_tap
 }
@@ -150,6 +144,14 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -apply_ndr none
 set_propagated_clock [all_clocks]
+
+# The tree builder moves each tree's driver, here the tap and the gate, to
+# the middle of its tree. On the root net they then loaded one branch of the
+# trunk more than the other (the east one 20 ps late with the tap 53 um east
+# of the root), so both go back beside the root.
+$gate setLocation {*}$gate_location
+set tap [$block findInst clock_top_tap]
+$tap setLocation [dbu [expr {$root_x - [microns [[$tap getMaster] getWidth]] / 2}]] [dbu [expr {$root_y - 1.0}]]
 detailed_placement
 estimate_parasitics -placement
 
@@ -259,10 +261,9 @@ proc inst_location {name} {
 }
 
 # Branches of the H-tree
-# The root net also feeds the top's tap and gate, which can leave one branch
-# of the trunk later than the other (20 ps once the tap stood 53 um east of
-# the root). Delay stages go ahead of the earlier branch until its two
-# partitions are within half a leaf stage of the other two.
+# Whatever else loads the root net can leave one branch of the trunk later
+# than the other, so delay stages go ahead of the earlier branch until its
+# two partitions are within half a leaf stage of the other two.
 set branch_pins [dict create \
   clock_branch_west [lmap iterm [lrange $partition_pins 0 1] {get_pins [[$iterm getInst] getName]/clk_root}] \
   clock_branch_east [lmap iterm [lrange $partition_pins 2 3] {get_pins [[$iterm getInst] getName]/clk_root}]]
@@ -387,9 +388,11 @@ set step $clock_leaf_stage
 # Each memory gets a buffer of its own, since its clock pin alone would load
 # a leaf net by 25 fF. The buffer hangs on the register tree nearby, on a net
 # one to three levels above a leaf, whichever brings the memory closest to
-# the leaves' target with whole leaf stages, and then counts as a leaf. A net
-# that leaves the memory late is taken last. A leaf's own net is never taken,
-# since the stages that even out that leaf would delay the memory too.
+# the leaves' target with whole leaf stages, and then counts as a leaf. The
+# buffer's load also delays the leaves below that net, which no stage can
+# undo, so that delay counts twice against a net. A net that leaves the
+# memory late is taken last. A leaf's own net is never taken, since the
+# stages that even out that leaf would delay the memory too.
 set register_pins_half [register_clock_pins clk_half]
 set buffer_master [[ord::get_db] findMaster $clock_memory_buffer]
 set index 0
@@ -427,12 +430,15 @@ foreach iterm $memory_pins {
 
   set input [$buffer findITerm A]
   set best ""
+  set before [leaf_means $leaves]
   foreach {net distance} $candidates {
     $input connect $net
     estimate_parasitics -placement
     set gap [expr {$latest - [get_property [get_pins $name/clk] arrival_max_rise]}]
+    set after [leaf_means $leaves]
+    set delayed [tcl::mathfunc::max {*}[dict values [dict map {leaf value} $after {expr {$value - [dict get $before $leaf]}}]]]
     if {$gap >= -$step / 2} {
-      set score [expr {abs($gap - $step * max(0, round($gap / $step)))}]
+      set score [expr {abs($gap - $step * max(0, round($gap / $step))) + 2 * $delayed}]
     } else {
       set score [expr {1000 - $gap}]
     }
