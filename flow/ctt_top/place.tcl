@@ -14,6 +14,27 @@ estimate_parasitics -placement
 # Port buffers, slew, capacitance and fanout. The host ports' buffers go to
 # the south strip, under the partition pins that they serve.
 buffer_ports -inputs -outputs
+
+# Partitions' scan outputs
+# scan_out[9:2] come straight from the partitions' scan_out pins, which the
+# func views give no arc, and buffer_ports passes them by. They switch in
+# shift, so each gets its port buffer here.
+set index 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {![string match scan_out* [$bterm getName]]} continue
+  set net [$bterm getNet]
+  set from_partition 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set from_partition 1
+    }
+  }
+  if {!$from_partition} continue
+  set box [$bterm getBBox]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
+    -location [list [microns [$box xMin]] [microns [$box yMin]]] -buffer_name scan_output[incr index]
+}
+
 repair_design
 repair_tie_fanout -separation 5 [get_lib_pins TIELOx1_ASAP7_75t_R/L]
 repair_tie_fanout -separation 5 [get_lib_pins TIEHIx1_ASAP7_75t_R/H]

@@ -33,8 +33,9 @@ report_stage_timing $build/reports/5_grt
 # kept only to show that nothing is there to repair
 check_antennas -report_file $build/reports/5_antenna.rpt
 
-# About fifty spacing markers on M5 and M6 by the partitions stay from the
-# eleventh iteration on, so the router stops at the twenty-fourth
+# The router stops at its twenty-fourth iteration at the latest. With the
+# top's straps over the partitions' pin edge it held about fifty markers
+# there from the eleventh on; without them it ends clean by the fourth.
 detailed_route \
   -output_drc $build/reports/5_route_drc.rpt \
   -droute_end_iter 24 \
