@@ -6,7 +6,7 @@ The top was built again from synthesis to GDS on the views of the routed partiti
 Clock tree below the top's gate
 -------------------------------
 
-The tree builder balances the tree below the gate by its levels, not by its wires. On the placed top of the last run its 325 leaves came out 56 ps apart at the clock tree stage (370.7 to 427.1 ps from the clock pin, the leaves at the west end of the strip late), and one leaf drove a register across the log (u_log.u_buffer3.ev_ready), which sign-off then read as the 86.4 ps clock slew. The balance step also aimed the top's registers at the partition view's latest insertion rather than at the partition's own clk_half registers.
+The tree builder balances the tree below the gate by its levels, not by its wires. On the placed top of the last run its 325 leaves came out 56 ps apart at the clock tree stage, before the balance (370.7 to 427.1 ps from the clock pin, the leaves at the west end of the strip late), and one leaf drove a register across the log (u_log.u_buffer3.ev_ready), which sign-off then read as the 86.4 ps clock slew. The balance step also aimed the top's registers at the partition view's latest insertion rather than at the partition's own clk_half registers.
 
 The views now come with each partition clock's mean arrival at its registers (ctt_chan_CORNER.clocks, 294.0 ps for clk_half and 253.2 ps for clk_root at SS from the partition's clk_root pin). After the tree is built, a register more than 40 um from its leaf moves to the nearest leaf, the gate and the clk_root tap are balanced against the partitions' clk_half and clk_root arrivals, each memory's clock buffer counts as a leaf, and every leaf that is early by more than half a stage against the partitions' clk_half arrival gets a BUFx2 ahead of it, pass by pass::
 
@@ -21,7 +21,7 @@ The first pass on the new placement also showed the east half of the H-tree 20 p
 
 The tree builder moves the tap and the gate to the middle of their trees, and on the root net their wires then loaded the east branch more than the west one. At ae18c2a a delay stage ahead of the early branch evens the two out. d611e74 puts the tap and the gate back beside the root instead, and keeps the stage only for what is left.
 
-On the routed top the tree below the gate still spreads more than the clock tree stage showed. Read on the sign-off parasitics at SS, the means of the 333 leaves run from 488.2 to 525.4 ps (late arrivals), in two groups around 500 and 517 ps, against 506.3 to 523.1 ps at the clock tree stage. The crossings between the top's clk_half and the partitions' now meet the limit, while the skew of clk_half across the block is still 8 ps over:
+On the routed top the tree below the gate still spreads more than the clock tree stage showed. Read on the sign-off parasitics at SS, the means of the 333 leaves run from 488.2 to 525.4 ps (late arrivals), in two groups around 500 and 517 ps, so they lie 37 ps apart against 27 ps at the clock tree stage. The crossings between the top's clk_half and the partitions' now meet the limit, while the skew of clk_half across the block is still 8 ps over:
 
 ::
 
@@ -29,7 +29,7 @@ On the routed top the tree below the gate still spreads more than the clock tree
    crossing_arrivals  flat func SS top clk_half to partition clk_half         81.0 <= 100 (136 pairs)  pass
    block clk_half     108.2  u_log.u_buffer0.entries[112]$_DFFE_PP_/CLK late, u_chan3/u_allocator.insert_valid$_SDFF_PP0_/CLK early
 
-The widest pair is the top's latest leaf against the partition's earliest clk_half register. With the top's leaves as spread as they are now, the block figure would meet the limit if the top's window sat about 12 ps earlier, at the middle of the partitions' clk_half window rather than at their mean, and further if the leaves were trimmed again on extracted parasitics.
+The widest pair is the top's latest leaf against the partition's earliest clk_half register. The other side of the window has room: the partitions' latest clk_half register against the top's earliest sink reads 93.4 ps before the common path's credit, against 116.5 ps here. With the leaves as spread as they are now, the block figure would come to about 97 ps if the top sat 12 ps earlier, at the middle of the partitions' clk_half window rather than at their mean, and lower again if the leaves were trimmed on extracted parasitics.
 
 Scan outputs and shift views
 ----------------------------
