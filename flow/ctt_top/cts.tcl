@@ -305,16 +305,34 @@ proc leaf_means {leaves} {
 
 set leaves [clock_leaves]
 set leaf_xy [dict map {leaf pins} $leaves {inst_location $leaf}]
+
+# A buffer that drives registers and further buffers would carry the delay
+# stages of its own registers into every leaf below it, so its registers
+# move to the nearest leaf that drives registers alone. The tree builder's
+# dummy loads have no output net and don't count.
+set mixed [dict create]
+dict for {leaf pins} $leaves {
+  set net [[[[ord::get_db_block] findInst $leaf] findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set output [[$iterm getInst] findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      dict set mixed $leaf 1
+    }
+  }
+}
+
 set moved 0
 dict for {leaf pins} $leaves {
   lassign [dict get $leaf_xy $leaf] lx ly
   foreach pin $pins {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     lassign [inst_location [$inst getName]] px py
-    if {abs($px - $lx) + abs($py - $ly) <= $clock_leaf_reach} continue
+    if {![dict exists $mixed $leaf] && abs($px - $lx) + abs($py - $ly) <= $clock_leaf_reach} continue
     set nearest $leaf
-    set best [expr {abs($px - $lx) + abs($py - $ly)}]
+    set best [expr {[dict exists $mixed $leaf] ? 1e9 : abs($px - $lx) + abs($py - $ly)}]
     dict for {other xy} $leaf_xy {
+      if {[dict exists $mixed $other]} continue
       lassign $xy ox oy
       if {abs($px - $ox) + abs($py - $oy) < $best} {
         set nearest $other
@@ -334,7 +352,8 @@ dict for {leaf pins} $leaves {
 }
 estimate_parasitics -placement
 set leaves [clock_leaves]
-puts [format "leaves: %d below the gate, %d registers moved to a nearer leaf" [dict size $leaves] $moved]
+puts [format "leaves: %d below the gate, %d registers moved to a nearer leaf, %d buffers with registers and buffers" \
+  [dict size $leaves] $moved [dict size $mixed]]
 
 set delay_pins [dict create \
   partitions [get_pins {clock_branch_west/A clock_branch_east/A}] \
