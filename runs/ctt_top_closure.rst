@@ -131,3 +131,22 @@ Not checked
 - Sign-off's lock, function, logic, placement, power, LVS, levels and record checks were not run. Power was run only as the input of the drop.
 - The partition's figures are those of its last sign-off run (its SPEF and netlist), not of a new one.
 - The pending rows for the router markers, the clock slew and the scan outputs' constraints no longer have anything failing under them, so sign-off fails them until they are removed.
+
+Rebuild on the partition after its second ECO round
+---------------------------------------------------
+
+The top was built again from synthesis on the views of the partition after its second ECO round (runs/ctt_chan_eco.rst), with d611e74 and dc676cc in. The clock tree stage then spread the top's clk_half registers from 502.9 to 578.1 ps against the partitions' 511.4 to 512.7 ps, wider than before the closure pass::
+
+   leaves: pass 1, 456.9 to 517.2 ps against 511.7, 321 early
+   leaves: pass 4, 503.4 to 573.7 ps against 511.7, 0 early
+   top clk_half registers               3547    502.9    517.1    578.1      256.1
+   top memories                            5    513.8    524.9    562.0      261.7
+
+The 127 registers later than 540 ps all hung on four leaves below clkbuf_5_26_0_clk_half. That buffer drove one register and 13 leaves. It counted as a leaf of its own, its register was early, and so each pass put a delay stage ahead of it and delayed its 13 leaves with it. Its registers now move to the nearest leaf that drives registers alone before the balance (the tree builder's dummy loads, which have no output net, don't count as buffers). With only that change the same placement gave::
+
+   leaves: 325 below the gate, 2 registers moved to a nearer leaf, 1 buffers with registers and buffers
+   leaves: pass 6, 505.8 to 531.1 ps against 514.0, 0 early
+   top clk_half registers               3547    507.6    516.8    533.6      257.0
+   top memories                            5    509.8    517.2    523.0      258.0
+
+This clock tree stage ran with the committed script on the same placed database at 3 threads, outside make, and its database was put in place with the stage's signature, so the routing that follows starts from it. The first routing of the earlier tree ended with no marker (0 violations after the fifth iteration, 27.6 minutes on 6 threads).

@@ -75,19 +75,14 @@ foreach path $inputs {
 # through them and the gated registers lose their source latency, so the
 # sequential views are read from a run-time copy without that condition.
 proc icg_unconditioned {path} {
-  global out
-  set file [open $path]
-  set text [read $file]
-  close $file
-  set count [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
-  if {$count == 0} {
-    stop_session $::session_key "no ICG arc condition found in $path"
+  global out corner project_root
+  set copies $out/liberty
+  if {![file exists $copies/[file tail $path]]} {
+    if {[catch {exec bash $project_root/scripts/icg_liberty.sh $copies $corner 2>@1} message]} {
+      stop_session $::session_key "ICG views not copied: $message"
+    }
   }
-  set copy $out/[file tail $path]
-  set file [open $copy w]
-  puts -nonewline $file $text
-  close $file
-  return $copy
+  return $copies/[file tail $path]
 }
 
 # Libraries of the one corner
