@@ -121,6 +121,8 @@ task automatic test_host_reset();
     host_reset_first_tags(3, f_timed, f_untimed);
   join
   stop_background();
+
+  for (int h = 0; h < HOSTS; h++) host_reset_valid_held(h, f_untimed);
 endtask
 
 // DR-6 for the tags that come first after a reset. Tags 0x100 to 0x103 are
@@ -175,6 +177,53 @@ task automatic host_reset_first_tags(int h, int f_timed, int f_untimed);
   cycles(2);
   host_reset_end(h);
   cycles(40);
+endtask
+
+// treq_valid held high into five host resets. At the edge where a reset takes
+// effect, treq_ready can still be high and a tag is handed out whose lookup is
+// never sent, so that hand-out must not take a lookup credit. With every credit
+// back, 64 tags then go out at one per clk_half edge, and the partition falls
+// asleep once the requests stop.
+task automatic host_reset_valid_held(int h, int func);
+  host_stim s;
+  int count_before;
+  longint first_edge;
+  longint span;
+  s = stim[h];
+  s.forget_reads();
+  s.withhold_percent = 100;
+  s.requests_on = 1'b0;
+  for (int k = 0; k < 200; k++) s.directed.push_back(descriptor(func, k, 64, 31'(test_rng.next())));
+  for (int pulse = 0; pulse < 5; pulse++) begin
+    count_before = s.handed_out;
+    for (int n = 0; n < 100 && s.handed_out < count_before + 4; n++) cycles(1);
+    host_reset_start(h);
+    cycles(test_rng.range(4, 12));
+    host_reset_end(h);
+  end
+
+  // hand-out rate with the valid still high
+  count_before = s.handed_out;
+  for (int n = 0; n < 100 && s.handed_out == count_before; n++) cycles(1);
+  first_edge = s.last_handout_edge;
+  count_before = s.handed_out;
+  for (int n = 0; n < 1000 && s.handed_out < count_before + 63; n++) cycles(1);
+  span = s.last_handout_edge - first_edge;
+  $display("host %0d: 64 tags handed out in %0d cycles after 5 host resets with treq_valid held", h, span + 2);
+  if (s.handed_out < count_before + 63)
+    fail($sformatf("host %0d: %0d of 64 tags handed out after host resets with treq_valid held", h,
+                   s.handed_out - count_before + 1));
+  else if (span > 2 * 63 + 8)
+    fail($sformatf("host %0d: 64 tags took %0d cycles after 5 host resets with treq_valid held, more than %0d: lookup credits were lost at the resets",
+                   h, span + 2, 2 * 64 + 8));
+
+  // drop them all
+  s.directed.delete();
+  for (int n = 0; n < 40 && treq_ready_of(h); n++) cycles(1);
+  host_reset_start(h);
+  cycles(4);
+  host_reset_end(h);
+  expect_asleep(h, 300, 40, "after host resets with treq_valid held");
 endtask
 
 // DR-6 with the lookups held up: back-to-back table writes keep the replicas
