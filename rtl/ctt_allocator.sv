@@ -83,7 +83,9 @@ module ctt_allocator #(
   logic                  entry_ok;
 
   // hand-out
-  assign take = treq_valid & treq_ready;
+  // treq_ready can still be high at the first edge of a reset, which clears
+  // fn_req_valid. That hand-out sends no lookup, so it must not take a credit.
+  assign take = treq_valid & treq_ready & ~reset;
 
   always_ff @(posedge clk) begin
     if (reset) begin
