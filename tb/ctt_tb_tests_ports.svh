@@ -343,13 +343,13 @@ endtask
 // Every host pin held low through a block reset and past the clearing of the
 // function table. The partitions' wheels are cleared only once their own reset
 // ends, and a tag handed out before that would lose its wheel bit, so each
-// host's first tags must still expire on time. The interface's 24 cycles from
-// hN_rst_n to hN_treq_ready are not checked here: the RTL clears the wheel for
-// 64 clk_half cycles after this reset ends and first raises treq_ready after
-// about 140 cycles, which runs/mutants.rst records as an open point.
+// host's first tags must still expire on time. The wheel clearing takes 64
+// clk_half cycles after this reset ends, so hN_treq_ready is held to the
+// interface's 600 cycles of a block reset here, not to the 24 of a host reset.
 task automatic block_reset_hosts_held();
   longint e;
   int count_before[HOSTS];
+  bit done;
 
   settle(2000);
   for (int h = 0; h < HOSTS; h++) host_reset_start(h);
@@ -390,13 +390,22 @@ task automatic block_reset_hosts_held();
     for (int k = 0; k < 3; k++) stim[h].directed.push_back(descriptor(90, k, 64, 31'(test_rng.next())));
     host_reset_end(h);
   end
-  for (int n = 0; n < 400; n++) cycles(1);
+  for (int n = 0; n < 700; n++) begin
+    done = 1'b1;
+    for (int h = 0; h < HOSTS; h++) if (stim[h].handed_out < count_before[h] + 3) done = 1'b0;
+    if (n >= 400 && done) break;
+    cycles(1);
+  end
   for (int h = 0; h < HOSTS; h++) begin
-    if (stim[h].handed_out != count_before[h] + 3)
+    if (stim[h].handed_out != count_before[h] + 3) begin
       fail($sformatf("host %0d: %0d of 3 tags handed out after its reset", h, stim[h].handed_out - count_before[h]));
-    else
-      $display("host %0d: treq_ready rose %0d cycles after h%0d_rst_n, which was held through the block reset (not checked)",
+    end else begin
+      $display("host %0d: treq_ready rose %0d cycles after h%0d_rst_n, which was held through the block reset",
                h, stim[h].first_ready_edge - host_release_edge[h], h);
+      if (stim[h].first_ready_edge - host_release_edge[h] > 600)
+        fail($sformatf("host %0d: treq_ready rose %0d cycles after h%0d_rst_n, held through the block reset, more than 600",
+                       h, stim[h].first_ready_edge - host_release_edge[h], h));
+    end
   end
   cycles(600);
 endtask
