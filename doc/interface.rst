@@ -57,6 +57,8 @@ After the block reset ends the top clears the function table to code 0000 for ev
 
 A host reset drops every tag of that host without an event and without a context. Events already queued in the partition are lost and not counted. Events that have reached the top's log stay there. Lookups in flight to the top are answered but their answers are discarded. The next tags are handed out from the start of the tag order again (see Tags). The registers, the function table, the event log and the other hosts are not affected. After hN_rst_n rises, hN_treq_ready rises within 24 clk_root cycles if hN_treq_valid is high, and a header sampled in the cycle in which hN_treq_ready first rises, or later, is processed. A header sampled before that may be ignored or processed.
 
+The 24 cycles apply to a host reset alone. If hN_rst_n is held low through a block reset, the partition clears its wheel (64 clk_half cycles) only after hN_rst_n rises, so hN_treq_ready then first rises within 600 clk_root cycles after the later of rst_n and hN_rst_n rising, provided hN_treq_valid is high. With hN_rst_n held past the clearing of the function table, hN_treq_ready rose 140 cycles after hN_rst_n on every host in the bench's block_reset run (runs/credit_leak.rst).
+
 Tags
 ----
 

@@ -123,7 +123,7 @@ Resets
 
 Flip-flops use synchronous reset, since ASAP7 scan flops have no asynchronous reset. The top synchronizes rst_n with two flops and sends blk_rst to each partition through one register on each side. A reset is held for at least 8 clk_root cycles. During the block reset the phase counters are held at zero and every gate is forced open, so every register sees the reset at clk_root rate. During a host reset the run terms are forced on and the phases still apply. A reset ends on a clk_qtr edge, so the three domains of a partition leave reset together. No reset covers one clock domain alone.
 
-A host reset clears all of the partition's tags, the free list, the record bank pipelines, the wheel scanner, the tick counter and the event queue. It leaves the lookup credit count and the lookup epoch alone, since both count against state in the top, which the host reset does not reach (see Function lookup).
+A host reset clears all of the partition's tags, the free list, the record bank pipelines, the wheel scanner, the tick counter and the event queue. It leaves the lookup credit count and the lookup epoch alone, since both count against state in the top, which the host reset does not reach (see Function lookup). At the first clk_half edge of the reset, treq_ready can still be high while fn_req_valid is cleared, so a hand-out there would send no lookup. The allocator does not take it, and no credit is spent on it.
 
 Tags and records
 ----------------
