@@ -64,10 +64,10 @@ With the fix and the new checks, ``--only coverage`` still covers every line and
      - build/mut_chan, 571 s
    * - ctt_top
      - 28 of 30, 20 of 20
-     - not run yet
-     - the one attempt, build/mut_top, ended with no verdict while the bench's first runs were going, and its rerun waits for memory
+     - 28 of 30, 20 of 20
+     - build/mut_top_2 at -j 1, 2,203 s
 
-The partition survivors are the same as in runs/mutants.rst (3, 12, 13, 21 and 109, with 28 proved equivalent by the check), and their reasons there still hold.
+The survivors are the same as in runs/mutants.rst (ctt_chan 3, 12, 13, 21 and 109, with 28 proved equivalent by the check, and ctt_top 21 and 27), and their reasons there still hold. The top's first attempt (build/mut_top, -j 3) ended without a verdict during its first bench runs, with no out-of-memory kill in the kernel log, and was run again at -j 1 so that its two Yosys proofs of about 21 GB each ran one after the other on the shared machine. In that run both proofs hit the check's 15-minute time-out, so the top's survivors were not tried for equivalence, as in the run before.
 
 Not checked
 -----------
