@@ -36,7 +36,8 @@ chan_orfs = $(ORFS) DESIGN_CONFIG=$(abspath $(chan_config)) WORK_HOME=$(abspath 
 chan_orfs_results = $(CHAN_BUILD)/orfs/results/asap7/ctt_chan/base
 
 $(CHAN_BUILD)/synth.sig: FORCE
-	@$(SIGNATURE) $@ $(chan_config) constraints/ctt_chan.func.sdc $(chan_rtl) -- $(SYNTH_DONT_USE)
+	@$(SIGNATURE) $@ $(chan_config) flow/ctt_chan/synth_names.tcl constraints/ctt_chan.func.sdc $(chan_rtl) \
+	  -- $(SYNTH_DONT_USE)
 
 $(CHAN_BUILD)/synth.v: $(CHAN_BUILD)/synth.sig
 	$(call timed,$(CHAN_BUILD)/logs,synth,$(chan_orfs) clean_synth synth)

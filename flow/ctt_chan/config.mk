@@ -50,7 +50,10 @@ export SYNTH_ARGS = -noabc
 
 # Flat netlist. Flops keep their RTL register names (the flow renames them
 # after their output wires), which the equivalence proof matches on.
+# synth_names.tcl maps arrays word by word and keeps the duplicate record
+# field, so the RTL check pairs every register.
 export SYNTH_HIERARCHICAL = 0
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/ctt_chan/synth_names.tcl
 
 # The clock gates are kit cells instanced in ctt_clock_gate, so synthesis keeps
 # them while ICG* stays barred from mapping. The buffers that ABC leaves are
