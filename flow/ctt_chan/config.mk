@@ -50,8 +50,9 @@ export SYNTH_ARGS = -noabc
 
 # Flat netlist. Flops keep their RTL register names (the flow renames them
 # after their output wires), which the equivalence proof matches on.
-# synth_names.tcl maps arrays word by word and keeps the duplicate record
-# field, so the RTL check pairs every register.
+# synth_names.tcl keeps the rest of them: it maps the arrays that synthesis
+# would join into wide words one element at a time, and keeps the duplicate
+# record field.
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/ctt_chan/synth_names.tcl
 
