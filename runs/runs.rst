@@ -96,3 +96,13 @@ One row per run that reached a stage. Figures are at SS with 5% OCV unless a row
      - none
      - 53 router markers
      - die 98,987
+   * - ctt_chan_synth_names (runs/ctt_chan_synth_names.rst)
+     - ctt_chan
+     - c8fa22b
+     - detailed placement, ideal clocks; rtl check on the synthesized netlist passes
+     - +37.1 (clk_root); clk_core +66.4, clk_half +98.3, clk_qtr +102.1
+     - 0
+     - +10.4 at FF, ideal clocks
+     - not routed
+     - not routed
+     - 5,878 cells after the scan swap, 1,655 memories

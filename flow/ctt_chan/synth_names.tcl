@@ -15,7 +15,7 @@ memory_map {t:$mem_v2}
 
 # Duplicate record field
 # alloc_record holds entry_length twice (bits 45:33 and 32:20). Synthesis
-# would merge the two flop sets, so the RTL's bits 32:20 had no flop of their
-# own. keep holds them apart and still lets the constant bit 63 go.
+# would merge the two flop sets and leave the RTL's bits 32:20 without flops
+# of their own. keep holds them apart and still lets the constant bit 63 go.
 select -assert-count 1 {ctt_allocator*/w:alloc_record} {%ci1:+[Q]} {ctt_allocator*/t:$dff} %i
 setattr -set keep 1 {ctt_allocator*/w:alloc_record} {%ci1:+[Q]} {ctt_allocator*/t:$dff} %i
