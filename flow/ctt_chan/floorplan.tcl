@@ -85,7 +85,10 @@ set bank_b_left [expr {floor(($core_right - $bank_width) / $site_width) * $site_
 
 place_macro -macro_name [$bank_a getName] -location [list $core_left $core_bottom] -orientation [facing $bank_a east]
 place_macro -macro_name [$bank_b getName] -location [list $bank_b_left $core_bottom] -orientation [facing $bank_b west]
-place_macro -macro_name [$wheel getName] -location [list $core_left [expr {$core_bottom + $bank_height}]] \
+# The wheel RAM's lowest pin lies 48 nm above its bottom edge, too close to
+# bank A's obstruction for any wire on it if the two abut. A gap of one halo
+# (a whole number of rows and of M4 tracks) keeps the pin's tracks usable.
+place_macro -macro_name [$wheel getName] -location [list $core_left [expr {$core_bottom + $bank_height + $macro_halo}]] \
   -orientation [facing $wheel east]
 foreach macro [list $bank_a $bank_b $wheel] {
   $macro setPlacementStatus FIRM
