@@ -47,7 +47,7 @@ if {abs($utilization - $core_utilization) > 0.02} {
 puts [format "utilization %.1f%% of a %.2f x %.2f um core" [expr {100 * $utilization}] [microns [$core dx]] [microns [$core dy]]]
 verdict "utilization" $problems
 
-# Memories: banks in the south corners, the wheel on bank A, pins facing the matcher
+# Memories: banks in the south corners, the wheel one halo above bank A, pins facing the matcher
 set banks {}
 set wheels {}
 foreach inst [$block getInsts] {
@@ -96,8 +96,8 @@ if {[llength $banks] != 2 || [llength $wheels] != 1} {
   if {abs([$b xMax] - [$core xMax]) > [dbu 0.054] || abs([$b yMin] - [$core yMin]) > $tolerance} {
     lappend problems "bank B is not in the south-east corner of the core"
   }
-  if {abs([$w xMin] - [$core xMin]) > $tolerance || abs([$w yMin] - [$a yMax]) > $tolerance} {
-    lappend problems "the wheel does not stand on bank A"
+  if {abs([$w xMin] - [$core xMin]) > $tolerance || abs([$w yMin] - [$a yMax] - [dbu $macro_halo]) > $tolerance} {
+    lappend problems "the wheel does not stand one halo above bank A"
   }
 }
 verdict "memory places and orientation" $problems
