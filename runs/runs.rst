@@ -106,3 +106,13 @@ One row per run that reached a stage. Figures are at SS with 5% OCV unless a row
      - none
      - 53 router markers
      - 3,241 (top cells only), 2,106, 98,987
+   * - ctt_chan_synth_names (runs/ctt_chan_synth_names.rst)
+     - ctt_chan
+     - c8fa22b
+     - detailed placement, ideal clocks; rtl check on the synthesized netlist passes
+     - +37.1 (clk_root); clk_core +66.4, clk_half +98.3, clk_qtr +102.1
+     - 0
+     - +10.4 at FF, ideal clocks
+     - not routed
+     - not routed
+     - 5,878 after the scan swap, 1,685, 15,729 (an outline solved at 52%, before the outline was frozen)
