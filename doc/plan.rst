@@ -426,7 +426,7 @@ Floorplan
     +----------------------------------------------------------------------+
                south edge: h0_* | h1_* | h2_* | h3_*
 
-The die is near 2.5:1 with the partitions in a row. Utilization is cells, taps and macros over the core, measured on the floorplan after the scan swap, and starts at 52% in the partitions. Channels between partitions are 10 um, have no rows and hold only top wiring. In ctt_chan, record bank A sits at the south-west corner (MY, pins facing east) and bank B at the south-east corner (R0, pins facing west), next to the matcher and the host pins between them. The wheel RAM sits at the north-west above bank A with its pins facing east, near the allocator and scanner. The free list and tag state sit in the lower middle by the treq pins, and the event queue and lookup registers by the north pins. In the top, replica N sits right above partition N, and the log sits at the middle by the AXI and event pins.
+The die is near 2.5:1 with the partitions in a row. Utilization is cells, taps and macros over the core, measured on the floorplan after the scan swap, and starts at 52% in the partitions. Channels between partitions are 10 um, have no rows and hold only top wiring. In ctt_chan, record bank A sits at the south-west corner (MY, pins facing east) and bank B at the south-east corner (R0, pins facing west), next to the matcher and the host pins between them. The wheel RAM sits at the north-west, one 2.16 um halo above bank A so that its lowest pin keeps its spacing to the bank's obstruction, with its pins facing east, near the allocator and scanner. The free list and tag state sit in the lower middle by the treq pins, and the event queue and lookup registers by the north pins. In the top, replica N sits right above partition N, and the log sits at the middle by the AXI and event pins.
 
 The trial netlist sets the sizes. The partition's cells take 5,784 um2 after the scan swap and its memories 1,655 um2, so at 51.9% the partition is 116.86 x 133.11 um (a core of 112.54 x 128.79 um with 2.16 um margins). Its height follows from its width as h = 1.6 w - 54 um, which is what the 2.5:1 die, the 60 um and 6 um strips and the 10 um channels leave. The channels are 10.008 um, so that each partition's origin sits on the 0.048 um M5 track pitch and the top's pins share the partitions' tracks. The north strip is 59.94 um high, set by the 42 um memories, and the south strip 5.94 um. With the current partition the die is 497.45 x 198.99 um (2.50:1). This outline is frozen since RTL freeze and is the goal on the die area (at most 15,560 um2 a partition and 99,000 um2 for the die): the floorplan scripts give the partition's core as 2,084 sites by 477 rows and the die's dimensions as fixed numbers, and the utilization and channel widths are measured figures of the floorplan check. The memories have 2.16 um halos, and a 5.4 um strip at 50% density along each memory's pin edge guides global placement. Pins are on M5 at a 0.192 um pitch, the south pins centred between the banks.
 
@@ -494,4 +494,6 @@ ASAP7 maps the 256-way selects of the tag state and the per-tag update logic int
 RTL freeze
 ----------
 
-The RTL is frozen at commit 429dede, the last commit that changed rtl/. The first routed runs of both levels (runs/ctt_chan_route.rst, runs/ctt_top_final.rst) call for no RTL change. From here on an RTL change needs a reason from a report, a review or a failing test, and the die outline of 497.45 x 198.99 um (98,987 um2) stands beside the specification's limits.
+The RTL was frozen at commit 429dede. The first routed runs of both levels (runs/ctt_chan_route.rst, runs/ctt_top_final.rst) called for no RTL change. From then on an RTL change needs a reason from a report, a review or a failing test, and the die outline of 497.45 x 198.99 um (98,987 um2) stands beside the specification's limits.
+
+One change has been made since. A testbench case that holds hN_treq_valid high into host resets failed at both levels, because a hand-out in the first cycle of a host reset took a lookup credit whose lookup was never sent (runs/credit_leak.rst). Commit fe19002 gates the hand-out with the reset. The layouts of both levels that the latest sign-off runs judged were built from the RTL of 429dede, so they don't hold this fix until the partition is rebuilt from synthesis.
