@@ -121,7 +121,8 @@ $(eval $(call top_stage,3_scan,scan_stitch,$(TOP_BUILD)/3_gpl.odb,flow/scripts/s
 $(eval $(call top_stage,3_place,place,$(TOP_BUILD)/3_scan.odb))
 $(eval $(call top_stage,4_cts,cts,$(TOP_BUILD)/3_place.odb,$(CHAN_VIEWS)/ctt_chan_slow.clocks))
 $(eval $(call top_stage,5_route,route,$(TOP_BUILD)/4_cts.odb))
-$(eval $(call top_stage,6_final,final,$(TOP_BUILD)/5_route.odb))
+$(eval $(call top_stage,5_eco,eco,$(TOP_BUILD)/5_route.odb,flow/ctt_top/eco_hold_list.tcl flow/scripts/extraction.tcl))
+$(eval $(call top_stage,6_final,final,$(TOP_BUILD)/5_eco.odb))
 
 # GDS, with the routed partition's layout in each of the four places
 include flow/scripts/gds.mk
@@ -143,7 +144,7 @@ runs/ctt_top_place.png: $(TOP_BUILD)/3_place.odb flow/ctt_top/picture.tcl
 runs/ctt_top_final.png: $(TOP_BUILD)/6_final.odb flow/ctt_top/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=$@ PICTURE_DB=$(TOP_BUILD)/6_final.odb $(top_openroad) flow/ctt_top/picture.tcl
 
-.PHONY: top-synth chan-views top-floorplan top-gpl top-place top-cts top-route top-final top-gds top-picture top-early
+.PHONY: top-synth chan-views top-floorplan top-gpl top-place top-cts top-route top-eco top-final top-gds top-picture top-early
 top-synth: $(TOP_BUILD)/synth.v
 chan-views: $(CHAN_VIEWS)/ctt_chan.lef
 top-floorplan: $(TOP_BUILD)/2_pdn.odb
@@ -151,6 +152,7 @@ top-gpl: $(TOP_BUILD)/3_scan.odb
 top-place: $(TOP_BUILD)/3_place.odb
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-route: $(TOP_BUILD)/5_route.odb
+top-eco: $(TOP_BUILD)/5_eco.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/final.gds
 top-picture: runs/ctt_top_place.png runs/ctt_top_final.png

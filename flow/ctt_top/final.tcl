@@ -2,7 +2,7 @@
 # then timing on extracted wires
 source [file dirname [info script]]/settings.tcl
 
-load_stage $build/5_route.odb $sdc_func
+load_stage $build/5_eco.odb $sdc_func
 
 filler_placement $filler_cells
 global_connect

@@ -13,7 +13,7 @@ set_thread_count $threads
 # is placed. Without them the partitions are black boxes to the timer.
 set chan_master ctt_chan
 read_lef $views/ctt_chan.lef
-foreach corner {slow fast} {
+foreach corner $lib_corners {
   if {[file exists $views/ctt_chan_$corner.lib]} {
     read_liberty -corner $corner $views/ctt_chan_$corner.lib
   }
