@@ -2,6 +2,8 @@
 
 SIGNOFF ?= signoff
 CORES   ?= 8
+# 1: the sign-off runs of make signoff renew runs/signoff.csv
+SIGNOFF_RECORD ?= 0
 
 .PHONY: all ci model bench bench-chan mutants early signoff clean
 
@@ -29,7 +31,7 @@ mutants:
 # Both levels from the checkout to GDS, sign-off at each level and the own
 # checks (hours; outside CI)
 signoff:
-	CORES=$(CORES) bash scripts/signoff_all.sh
+	CORES=$(CORES) SIGNOFF_RECORD=$(SIGNOFF_RECORD) bash scripts/signoff_all.sh
 
 clean:
 	rm -rf build/*

@@ -6,6 +6,12 @@
 set -u
 cd "$(dirname "$0")/.."
 cores="${CORES:-8}"
+# SIGNOFF_RECORD=1 renews runs/signoff.csv from these runs (sign-off's
+# --record), after a change that moves the figures
+record=()
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
 log=build/signoff_all
 rm -f "$log"/*.failed
 mkdir -p "$log"
@@ -29,13 +35,13 @@ step chan_layout make chan-final chan-gds CORES="$cores"
 # The partition's sign-off runs beside the top's layout, which needs only
 # its views and GDS. The top's sign-off reads the partition's verdict, so it
 # waits for both.
-step chan_signoff signoff run signoff/ctt_chan.toml -j "$cores" &
+step chan_signoff signoff run signoff/ctt_chan.toml -j "$cores" "${record[@]}" &
 {
   step chan_views make chan-views CHAN_VIEW_STAGE=6_final CORES="$cores"
   step top_layout make top-final top-gds CORES="$cores"
 } &
 wait
-step top_signoff signoff run signoff/ctt_top.toml -j "$cores"
+step top_signoff signoff run signoff/ctt_top.toml -j "$cores" "${record[@]}"
 step flat_timing make flat-timing
 step clock_report make clock-report
 step idle_power make idle-power
