@@ -107,18 +107,17 @@ for {set round 1} {$round <= $max_rounds && [llength [hold_entries $hold_list]] 
         $name $shortfall $setup $stages]
       continue
     }
+    if {[get_ports -quiet $name] ne ""} {
+      # An output port's budget is the chip's: it is left to the list
+      lappend skipped $name
+      puts [format "hold: %s, %.1f ps short, left: an output port" $name $shortfall]
+      continue
+    }
     for {set k 0} {$k < $stages} {incr k} {
       set buffer eco_hold_${round}_[incr round_added]
-      if {[get_ports -quiet $name] ne ""} {
-        # An output port: the delay cell goes ahead of the port
-        set net [get_full_name [get_nets -of_objects [get_ports $name]]]
-        insert_buffer -buffer_cell $hold_cell -net $net -load_pins [get_ports $name] \
-          -buffer_name $buffer -net_name ${buffer}_net
-      } else {
-        set net [get_full_name [get_nets -of_objects $pin]]
-        insert_buffer -buffer_cell $hold_cell -net $net -load_pins $pin \
-          -buffer_name $buffer -net_name ${buffer}_net
-      }
+      set net [get_full_name [get_nets -of_objects $pin]]
+      insert_buffer -buffer_cell $hold_cell -net $net -load_pins $pin \
+        -buffer_name $buffer -net_name ${buffer}_net
     }
     puts [format "hold: %s, %.1f ps short, %d delay cells, setup slack %.1f ps" $name $shortfall $stages $setup]
   }
