@@ -1,8 +1,98 @@
-# ctt_chan ECO on the routed partition: slew repair on extracted parasitics and
-# delay cells ahead of the endpoints that the fast corner's hold list names,
-# then rerouting of the changed nets only
+# ctt_chan ECO on the routed partition: slew repair on extracted parasitics,
+# clock gate enables moved to their ports' first buffers, and delay cells
+# ahead of the endpoints that the fast corner's hold list names, then
+# rerouting of the changed nets only
 set lib_corners slow
 source [file dirname [info script]]/settings.tcl
+
+# Clock gate enables from a port's first buffer (kept in this script, since
+# the stage's signature covers its own script).
+#
+# repair_design hangs the many loads of an input port on a tree of buffers,
+# and the cone of a clock gate's enable can land at the far end of it. The
+# enable is timed against the gate's clock pin, which sits ahead of the tree
+# that the port budget counts from, so each buffer stage there comes off the
+# tightest budget of the partition (cpl_valid into u_core_gate: three stages,
+# -16 ps at SS after the tree, +85 ps with the cone on the first buffer).
+# This moves every load pin of a gate's enable cone that hangs on such a tree
+# to the net of the port's first buffer, and returns the nets it changed.
+
+# The net that the first buffer after an input port drives, found by walking
+# up from NET through buffers; empty where the net is not on such a chain
+proc port_first_buffer_net {net} {
+  for {set steps 0} {$steps < 16} {incr steps} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set input_net [[$inst findITerm A] getNet]
+    if {$input_net eq "NULL"} {
+      return ""
+    }
+    if {[net_driver $input_net] eq "NULL"} {
+      foreach bterm [$input_net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          return $net
+        }
+      }
+      return ""
+    }
+    set net $input_net
+  }
+  return ""
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc gate_enables_from_first_buffer {{depth 4}} {
+  set changed [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set frontier [list [$inst findITerm ENA]]
+    for {set level 0} {$level < $depth && [llength $frontier] > 0} {incr level} {
+      set next {}
+      foreach iterm $frontier {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} continue
+        set driver_inst [$driver getInst]
+        set master [[$driver_inst getMaster] getName]
+        if {[string match BUF* $master]} {
+          set first [port_first_buffer_net $net]
+          if {$first ne "" && $first ne $net} {
+            puts "gate enable: [$inst getName] cone pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from [$net getName] to [$first getName]"
+            dict set changed [$net getName] $net
+            dict set changed [$first getName] $first
+            $iterm disconnect
+            $iterm connect $first
+          }
+          continue
+        }
+        # The cone ends at registers and memories
+        if {[$driver_inst findITerm CLK] ne "NULL" || [[$driver_inst getMaster] isBlock]} continue
+        foreach input [$driver_inst getITerms] {
+          if {[$input isInputSignal]} {
+            lappend next $input
+          }
+        }
+      }
+      set frontier $next
+    }
+  }
+  return [dict values $changed]
+}
 
 load_stage $build/5_route.odb $sdc_func
 set_propagated_clock [all_clocks]
@@ -25,6 +115,9 @@ set clock_register_buffer BUFx12_ASAP7_75t_L
 
 # Slews and loads, with a margin under the limits that extraction confirms
 repair_design -slew_margin 15 -cap_margin 15
+
+# Clock gate enables on the first buffer of their ports
+set gate_enable_nets [gate_enables_from_first_buffer]
 
 # Hold: one delay cell of about 10 ps at the fast corner per 8 ps missed,
 # where the endpoint's setup slack at the slow corner covers three times that
@@ -96,6 +189,10 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+# So do the nets that a gate enable's cone moved between
+foreach net $gate_enable_nets {
+  dict set touched [$net getName] $net
 }
 # So do the nets that the router left a marker on
 set markers [open $build/reports/5_route_drc.rpt]
