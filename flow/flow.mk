@@ -75,8 +75,8 @@ $(CHAN_BUILD)/5_eco_hold.txt: $(CHAN_BUILD)/5_eco_hold.sig
 	$(call timed,$(CHAN_BUILD)/logs,5_eco_hold,$(chan_openroad) flow/ctt_chan/eco_hold_list.tcl)
 
 $(CHAN_BUILD)/5_eco.sig: $(CHAN_BUILD)/5_eco_hold.txt
-$(eval $(call chan_stage,5_eco,eco,$(CHAN_BUILD)/5_route.odb,$(CHAN_BUILD)/5_eco_hold.txt))
-$(eval $(call chan_stage,5_eco2,eco_timing,$(CHAN_BUILD)/5_eco.odb,flow/ctt_chan/eco_hold_list.tcl flow/scripts/extraction.tcl))
+$(eval $(call chan_stage,5_eco,eco,$(CHAN_BUILD)/5_route.odb,$(CHAN_BUILD)/5_eco_hold.txt flow/scripts/eco_route.tcl))
+$(eval $(call chan_stage,5_eco2,eco_timing,$(CHAN_BUILD)/5_eco.odb,flow/ctt_chan/eco_hold_list.tcl flow/scripts/extraction.tcl flow/scripts/eco_route.tcl))
 $(eval $(call chan_stage,6_final,final,$(CHAN_BUILD)/5_eco2.odb,flow/scripts/extraction.tcl))
 
 # GDS of the routed partition

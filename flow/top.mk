@@ -121,7 +121,7 @@ $(eval $(call top_stage,3_scan,scan_stitch,$(TOP_BUILD)/3_gpl.odb,flow/scripts/s
 $(eval $(call top_stage,3_place,place,$(TOP_BUILD)/3_scan.odb))
 $(eval $(call top_stage,4_cts,cts,$(TOP_BUILD)/3_place.odb,$(CHAN_VIEWS)/ctt_chan_slow.clocks))
 $(eval $(call top_stage,5_route,route,$(TOP_BUILD)/4_cts.odb))
-$(eval $(call top_stage,5_eco,eco,$(TOP_BUILD)/5_route.odb,flow/ctt_top/eco_hold_list.tcl flow/scripts/extraction.tcl))
+$(eval $(call top_stage,5_eco,eco,$(TOP_BUILD)/5_route.odb,flow/ctt_top/eco_hold_list.tcl flow/scripts/extraction.tcl flow/scripts/eco_route.tcl))
 $(eval $(call top_stage,6_final,final,$(TOP_BUILD)/5_eco.odb))
 
 # GDS, with the routed partition's layout in each of the four places

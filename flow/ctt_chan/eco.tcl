@@ -4,6 +4,7 @@
 # rerouting of the changed nets only
 set lib_corners slow
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/../scripts/eco_route.tcl
 
 # Clock gate enables from a port's first buffer (kept in this script, since
 # the stage's signature covers its own script).
@@ -212,10 +213,7 @@ foreach net [dict values $touched] {
 puts "eco: [dict size $touched] nets rerouted"
 
 global_route -end_incremental
-detailed_route \
-  -output_drc $build/reports/5_eco_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 0
+eco_detailed_route $build/reports/5_eco_drc.rpt
 check_antennas -report_file $build/reports/5_eco_antenna.rpt
 
 global_connect

@@ -6,6 +6,7 @@
 # misses remain. The stage fails if setup or hold came out worse than its input.
 set lib_corners slow
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/../scripts/eco_route.tcl
 
 set input_stage 5_eco
 set output_stage 5_eco2
@@ -143,7 +144,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 
   global_route -end_incremental
   set previous_markers $build/reports/${output_stage}_drc_$round.rpt
-  detailed_route -output_drc $previous_markers -droute_end_iter 64 -verbose 0
+  eco_detailed_route $previous_markers
   global_connect
   save_stage $build/$output_stage.odb
 

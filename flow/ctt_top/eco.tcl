@@ -7,6 +7,7 @@
 # its input.
 set lib_corners slow
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/../scripts/eco_route.tcl
 
 set input_stage 5_route
 set output_stage 5_eco
@@ -166,7 +167,7 @@ for {set round 1} {$round <= $max_rounds && [llength [hold_entries $hold_list]] 
 
   global_route -end_incremental
   set drc_report $build/reports/${output_stage}_drc_$round.rpt
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 0
+  eco_detailed_route $drc_report
   global_connect
   save_stage $build/$output_stage.odb
 
