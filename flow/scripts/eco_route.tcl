@@ -15,17 +15,21 @@ proc eco_detailed_route {drc_report} {
     if {![regexp {Pin (\S+) does not have access point} $output -> pin]} {
       error $message
     }
-    set pin [string map {\\ {}} $pin]
+    # The router prints the name as the database holds it, escapes and all
     set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set inst_name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
     if {$inst eq "NULL"} {
       error "eco route: no instance for $pin"
     }
     set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    set net [$iterm getNet]
-    if {$iterm eq "NULL" || $net eq "NULL"} {
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       error "eco route: no net on $pin"
     }
+    set net [$iterm getNet]
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
