@@ -44,6 +44,7 @@ wait
 step top_signoff signoff run signoff/ctt_top.toml -j "$cores" "${record[@]}"
 step flat_timing make flat-timing
 step clock_report make clock-report
+step chan_clock_report make chan-clock-report
 step idle_power make idle-power
 step scan_shift make scan-shift
 step cell_share make cell-share
