@@ -82,7 +82,17 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   # Slews, then setup, on the first round only
   if {$round == 1} {
     repair_design -slew_margin 15 -cap_margin 15
-    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -max_passes $repair_passes
+    # Rebuffering builds a tree from each net's global route, and stops with
+    # RSZ-0074 where the first round's reroute left a net's route short of
+    # one of its pins (treq_phase, on the first build with this stage). The
+    # repair then goes on without buffering and cloning, and the stage says so.
+    if {[catch {repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -max_passes $repair_passes} message]} {
+      puts "eco: setup repair stopped ($message), again without buffering and cloning"
+      if {[catch {repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -max_passes $repair_passes \
+                    -skip_buffering -skip_gate_cloning} message]} {
+        puts "eco: setup repair stopped again ($message), none this round"
+      }
+    }
   }
 
   # Hold: one delay cell of about 10 ps at the fast corner per 8 ps missed
