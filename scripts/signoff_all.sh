@@ -41,15 +41,21 @@ step chan_signoff signoff run signoff/ctt_chan.toml -j "$cores" "${record[@]}" &
   step top_layout make top-final top-gds CORES="$cores"
 } &
 wait
-step top_signoff signoff run signoff/ctt_top.toml -j "$cores" "${record[@]}"
+# The top's sign-off runs beside the own checks that read only the layouts,
+# the RTL and the partition's sign-off outputs; flat timing and the block's
+# clock report read the top's sign-off outputs, so they come after it.
+step top_signoff signoff run signoff/ctt_top.toml -j "$cores" "${record[@]}" &
+{
+  step chan_clock_report make chan-clock-report
+  step idle_power make idle-power
+  step scan_shift make scan-shift
+  step cell_share make cell-share
+  step floorplan_figures make floorplan-figures
+  step reset_x make reset-x
+} &
+wait
 step flat_timing make flat-timing
 step clock_report make clock-report
-step chan_clock_report make chan-clock-report
-step idle_power make idle-power
-step scan_shift make scan-shift
-step cell_share make cell-share
-step floorplan_figures make floorplan-figures
-step reset_x make reset-x
 
 for config in signoff/ctt_chan.toml signoff/ctt_top.toml; do
   name=$(basename "$config" .toml)
