@@ -388,7 +388,7 @@ A block reset must follow every shift, since the phase counters hold scan data. 
 Open items
 ----------
 
-The block is not signed off. signoff/pending holds every miss with its figure and cause, and these are the ones that bear on integration (R):
+The release run (runs/release.rst, commit 48efcc7) rebuilt both levels; both say SIGNOFF PASS. The other tables on this page still come from the earlier ctt_top_final run, since ``make handoff`` and ``make view-check`` were not run on the release layouts. signoff/pending holds every miss with its figure and cause, and these are the ones that bear on integration:
 
 .. list-table::
    :header-rows: 1
@@ -396,30 +396,15 @@ The block is not signed off. signoff/pending holds every miss with its figure an
    * - item
      - figure
      - effect at the chip
-   * - setup inside each partition, func, SS
-     - -21.7 ps on 2 endpoints (u_record_pipe lookup index to early_state)
-     - none at the ports; an internal path of the partition
-   * - hold at the partition's scan_in[1], FF
-     - -5.1 ps in both modes
-     - inside the block, between the top's chain wiring and the partition
-   * - clk_half across the block, SS
-     - 137.2 ps spread against 100 ps, and 112.5 ps from the top's clk_half registers to the partitions' (136 pairs)
-     - none at the ports; the top's clk_half tree is not yet balanced
-   * - clock slew at one top register, TT
-     - 86.4 ps against 60 ps (u_log.u_buffer3.ev_ready)
+   * - hold at FF in flat timing, func and shift
+     - -0.7 ps on four endpoints of u_chan0 (hN_treq_desc into the allocator); sign-off on the partition's views reads +8.1 ps
+     - the block is 0.7 ps short of hold at FF against the minimum input budget of h0_treq_desc, until the top's hold list is taken from flat timing
+   * - clk_half skew across the block
+     - 105.1 ps at SS against 100 ps; every crossing between top and partition clocks meets 100 ps (88.8 ps at worst)
      - none at the ports
-   * - routing and DRC of the top
-     - 53 router markers and 14 deck markers (M5.S.2, M6.S.1) along the partitions' north edge
-     - the GDS is not DRC clean there; none reach the block's pins
-   * - routing of the partition
-     - 1 router marker (M4 spacing by record bank A)
-     - as above
-   * - scan_out[9:2] in func
-     - no output delay in the constraints, no arc in the func models
-     - none in func, where test_mode holds scan_out at 0; the shift models time them
-   * - flat timing and the clock report in shift
-     - hold not judged: OpenSTA loses the gated clocks' source latency while test_mode holds the gates open
-     - the shift models here are written with the clock gates' Liberty conditions removed (scripts/icg_liberty.sh), which restores it
+   * - setup margin inside the partition
+     - +1.0 ps at SS on treq_phase (clk_root)
+     - none at the ports; the output budget of hN_treq_phase is met with no margin inside the block
    * - views against flat timing
      - no OCV inside the models and no earliest clock-to-output arc (see Agreement with flat timing)
      - the chip adds derates and a hold margin at the block's outputs

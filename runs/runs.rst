@@ -116,3 +116,23 @@ One row per run that reached a stage. Figures are at SS with 5% OCV unless a row
      - not routed
      - not routed
      - 5,878 after the scan swap, 1,685, 15,729 (an outline solved at 52%, before the outline was frozen)
+   * - ctt_chan_rebuild, release run (runs/ctt_chan_rebuild.rst, runs/release.rst)
+     - ctt_chan
+     - 48efcc7
+     - routed, two ECO rounds, fill, GDS; signoff run: SIGNOFF PASS
+     - +1.0 (treq_phase, clk_root); TT +35.2, FF +54.4
+     - 0
+     - +8.7 at FF (cpl_hdr[8]); SS +33.6, TT +16.1
+     - none
+     - 0 router markers, 0 deck markers
+     - 6,397 standard cells as sign-off counts them, 1,685 memories, 15,555 die
+   * - ctt_top_release, release run (runs/release.rst)
+     - ctt_top
+     - 48efcc7, on the partition of the row above
+     - routed, hold ECO, fill, GDS; signoff run: SIGNOFF PASS
+     - +31.9 (h0_cpl_valid into u_chan0); TT +69.8, FF +89.5; flat +5.9 (clk_root)
+     - 0
+     - +8.1 at FF on the partition's views; flat -0.7 at FF (u_chan0, 4 endpoints)
+     - none
+     - 0 router markers, 0 deck markers
+     - 3,262 top cells as sign-off counts them, 64,326 memories and partitions, 98,987 die

@@ -5,36 +5,36 @@ ctt_chan,bench_idle_start_ns,1630
 ctt_chan,bench_one_parity_cycles_per_completion,2.0117
 ctt_chan,bench_workload_end_ns,13677.4
 ctt_chan,bench_workload_start_ns,1912.4
-ctt_chan,cell_area_um2,6357.78
+ctt_chan,cell_area_um2,6396.95
 ctt_chan,core_area_um2,14493.5
 ctt_chan,die_area_um2,15554.7
 ctt_chan,excepted_endpoints,4
 ctt_chan,exceptions,8
-ctt_chan,hold_slack_ns,0.008129
+ctt_chan,hold_slack_ns,0.008691
 ctt_chan,max_delays_ns,1
 ctt_chan,period_ns,1.1765
-ctt_chan,power_mw,27.7247
-ctt_chan,setup_slack_ns,0.011741
-ctt_chan,synth_cells,46894
-ctt_chan,timed_endpoints,29772
-ctt_chan,wire_length_um,276506
+ctt_chan,power_mw,27.8025
+ctt_chan,setup_slack_ns,0.001006
+ctt_chan,synth_cells,46814
+ctt_chan,timed_endpoints,29824
+ctt_chan,wire_length_um,276622
 ctt_top,bench_cycles_per_completion,1.9794
 ctt_top,bench_idle_end_ns,6630.2
 ctt_top,bench_idle_start_ns,1630
 ctt_top,bench_one_parity_cycles_per_completion,2.0117
 ctt_top,bench_workload_end_ns,13677.4
 ctt_top,bench_workload_start_ns,1912.4
-ctt_top,cell_area_um2,3241.45
+ctt_top,cell_area_um2,3262.48
 ctt_top,core_area_um2,97912.7
 ctt_top,die_area_um2,98987.2
 ctt_top,excepted_endpoints,1516
-ctt_top,exceptions,12
-ctt_top,hold_slack_ns,0.005226
+ctt_top,exceptions,13
+ctt_top,hold_slack_ns,0.00807
 ctt_top,max_delays_ns,1.176
 ctt_top,multicycles,3
 ctt_top,period_ns,1.1765
-ctt_top,power_mw,125.652
-ctt_top,setup_slack_ns,0.055399
+ctt_top,power_mw,126.173
+ctt_top,setup_slack_ns,0.031872
 ctt_top,synth_cells,20428
-ctt_top,timed_endpoints,17026
-ctt_top,wire_length_um,197268
+ctt_top,timed_endpoints,17034
+ctt_top,wire_length_um,196547

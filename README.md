@@ -4,37 +4,37 @@ A PCIe completion timeout and tag tracker for a four-host SmartNIC endpoint, in 
 
 ![routed ctt_top with its four partitions](runs/ctt_top_final.png)
 
-The specification is doc/plan.rst, the ports and registers doc/interface.rst, and the review of the plan doc/design_review.rst.
+The specification is doc/plan.rst, the ports and registers doc/interface.rst, the review of the plan doc/design_review.rst, and the notes for chip integration doc/integration.rst.
 
 ## Status
 
-Not signed off. Both levels are built from RTL to GDS by the project's flow and judged by a whole `signoff run` in both modes; every miss stands in signoff/pending with its figure and cause. RTL freeze is declared: the RTL has not changed since commit 429dede, and a change now needs a reason from a report, a review or a failing test. The die outline is 497.45 x 198.99 um (2.50:1).
+Both levels say SIGNOFF PASS in the release run below: ctt_chan with 28 checks passed and ctt_top with 29, in both modes. The block is not yet released: two of the project's own checks still miss on the same layouts (hold at FF in flat timing by 0.7 ps, and clk_half skew across the block by 5.1 ps), `signoff run --release` has not been run at either level, and the hand-off views (`make handoff`) have not been built from these databases. RTL freeze is declared; the one change since 429dede is the allocator's credit fix (fe19002, doc/plan.rst). The die outline is 497.45 x 198.99 um (2.50:1).
 
-Figures come from the whole sign-off runs of commit 873a466 (ctt_chan) and ba6e4c7 (ctt_top, same RTL and partition), on the databases that `make chan-gds` and `make top-gds` built, and from the project's own checks on the same layouts (build/checks). Records are in runs/.
+Figures come from one `make signoff SIGNOFF_RECORD=1` run of commit 48efcc7 (runs/release.rst), which rebuilt both levels from an empty build folder to GDS, ran `signoff run` at each level and the project's own checks on the same layouts (build/checks). runs/signoff.csv holds that run's recorded figures.
 
-| target | limit | measured | run |
+| target | limit | measured | check |
 |---|---|---|---|
 | sustained completions, core cycles per header and host | at most 2.0 | 1.98 | signoff bench, test=workload |
-| setup at SS, ctt_chan alone, func | 0 ps | -21.7 ps, 2 endpoints in u_record_pipe (FF +57.8, TT +41.1) | signoff ctt_chan, runs/ctt_chan_route.rst |
-| hold, ctt_chan alone | 0 ps | -5.1 ps at FF on scan_in[1] (SS +23.8, TT +5.8) | signoff ctt_chan |
-| setup and hold at SS, TT and FF, ctt_top on the partition's views, both modes | 0 ps | met (36 of 36 items) | signoff ctt_top |
-| setup, flat (top and four partitions), func | 0 ps | SS -21.7 ps (each partition's clk_core, as alone), every other clock met; FF met | make flat-timing |
-| hold, flat, func | 0 ps | met at SS and FF (FF +1.7 ps at worst) | make flat-timing |
-| shift mode, flat | 0 ps | setup met; hold not judged (see below) | make flat-timing |
-| insertion delay from the block pin, SS | clk_core 595 ps, divided clocks 715 ps | 512.5 ps clk_core, 544.5 clk_half, 508.5 clk_qtr (393, 386 and 389 of them inside ctt_chan) | make chan-clock-report, make clock-report |
-| skew per domain in a partition | 80 ps | 45 clk_core, 55 clk_half, 28 clk_qtr, 39 clk_root | make chan-clock-report |
-| skew across the block, between clocks at crossing registers | 100 ps | 83 ps at worst inside a partition (clk_root to clk_core); across the block clk_half misses: 137.2 ps spread, 112.5 ps from the top's clk_half registers to the partitions' | make chan-clock-report, make clock-report |
-| idle standard-cell power against full load | at most 15% | 4.25% at SS (0.69 mW against 16.17 mW) | make idle-power |
-| SLVT share of cells | at most 25% | 0% (19,087 LVT of 208,178 cells, flat) | make cell-share |
-| starting utilization of the partition | 52% | 51.9% (55.8% routed) | make floorplan-figures |
+| setup, ctt_chan alone, func | 0 ps | SS +1.0 ps (treq_phase output), TT +35.2, FF +54.4 | signoff ctt_chan slack |
+| hold, ctt_chan alone, func and shift | 0 ps | FF +8.7 ps (cpl_hdr[8]), SS +33.6, TT +16.1 | signoff ctt_chan slack |
+| setup and hold, ctt_top on the partition's views, both modes at SS, TT and FF | 0 ps | met: setup SS +31.9 ps (h0_cpl_valid into u_chan0), TT +69.8, FF +89.5; hold FF +8.1 ps, SS +36.4, TT +17.9; shift setup SS +1,062.9 ps | signoff ctt_top slack |
+| flat timing, top and four partitions, both modes at SS and FF | 0 ps | setup met in both modes at SS and FF (+5.9 ps at worst, func SS, clk_root); hold met at SS (+36.4 ps), at FF -0.7 ps on 4 endpoints of u_chan0 (host port into the allocator) in both modes | make flat-timing |
+| insertion delay from the block pin, SS | clk_core 595 ps, divided clocks 715 ps | clk_core 523.9 ps, clk_half 523.1, clk_qtr 518.3 (clk_root 474.3); from the partition's own clk_root pin 413.0, 412.2, 407.5 | make clock-report, make chan-clock-report |
+| skew per domain in a partition, SS | 80 ps | clk_core 46.3, clk_half 42.3, clk_qtr 25.5, clk_root 30.0 ps | make chan-clock-report |
+| clock arrival difference at crossing registers, and skew across the block | 100 ps | inside a partition 96.0 ps at worst (clk_root to clk_half); between the top and the partitions 88.8 ps at worst (top clk_half to partition clk_half, 136 pairs); skew across the block clk_core 92.6, clk_qtr 79.6, clk_root 70.4, clk_half 105.1 ps (miss) | make chan-clock-report, make clock-report |
+| idle standard-cell power against full load | at most 15% | 4.25% at SS (0.69 mW against 16.16 mW) | make idle-power |
+| SLVT share of cells | at most 25% | 0% (19,387 LVT of 209,755 cells, flat) | make cell-share |
+| starting utilization of the partition | 52% | 52.1% (56.1% routed) | make floorplan-figures |
 | channels between partitions | at most 12 um | 10.008 um, no rows | make floorplan-figures |
-| static IR drop | 0.5% partition, 2.5% top | 0.23% partition, 1.93% top | signoff ir |
-| DRC, LVS | clean | ctt_chan clean; ctt_top LVS clean, DRC 14 markers (M5.S.2, M6.S.1) at the router's markers by the partitions' pin edge (LVS by trace, since asap7 has no deck) | signoff drc, lvs |
-| routing | no marker | 1 marker in ctt_chan, 53 in ctt_top along the partitions' pin edge | signoff routing |
+| static IR drop per rail | 0.5% partition, 2.5% top | 0.17% partition; 2.31% top (VDD; 2.20% VSS) | signoff ir |
+| DRC, LVS | clean | ctt_chan clean; ctt_top clean (LVS by trace, since asap7 has no deck) | signoff drc, lvs |
+| router markers | none | 0 in ctt_chan; 0 in ctt_top | signoff routing |
+| die area | ctt_chan at most 15,560 um2, ctt_top at most 99,000 um2 | 15,555 um2 (116.86 x 133.11 um); 98,987 um2 (497.45 x 198.99 um) | signoff goals |
 | coverage of lines and branches | 90% | 100% and 100% at both levels | signoff coverage |
-| mutants caught, all and control | 85%, 70% | ctt_chan 26 of 30 and 18 of 20; ctt_top 27 of 30 and 18 of 20 | signoff mutants |
+| mutants caught, all and control | 85%, 70% | ctt_chan 26 of 30 (one more proved equivalent) and 19 of 20; ctt_top 28 of 30 and 20 of 20 | signoff mutants |
 | scan shift through every chain | every chain | all twelve chains (two in ctt_chan alone, ten at the block pins) shift with the traced length and polarity | make scan-shift |
 | four-state reset simulation | no unknown control output | pass | make reset-x |
+| power on the workload, TT | (recorded) | ctt_chan 27.80 mW; ctt_top 126.2 mW | signoff power |
 
 Figures that rest on the memories' typical-only views are estimates.
 
@@ -42,12 +42,12 @@ Figures that rest on the memories' typical-only views are estimates.
 
 Each miss below stands in signoff/pending with its figure and cause.
 
-- ctt_chan misses setup at SS by 21.7 ps on two record-pipeline paths, which the ECO's slew repair lengthened, and hold at FF by 5.1 ps on one scan input. Its router leaves one M4 spacing marker by record bank A. Its `rtl` check can't pair 105 registers and 26 memory pins, because synthesis keeps a register array as whole words and merges equal registers (equivalence and gate simulation pass). A second ECO round and register names kept in synthesis are the next work.
-- ctt_top misses clock slew at one register, leaves scan_out[9:2] unconstrained (the partition's views carry no shift-mode arcs), and its router leaves 53 spacing markers between its VDD straps and the wires to the partitions' north pins. Its deck finds 14 spacing markers at the same places. Its `levels` check can't pass until the partition's run does. Both runs say FAIL rather than OPEN, since signoff/pending was completed after they had started; every failed item of both runs is now listed.
-- Across the block, the top's clk_half registers spread over 98 ps, so clk_half skew is 137 ps and the top-to-partition clk_half crossings 112.5 ps, against 100.
-- The top's layout was built on the partition's views from before its ECO; sign-off timed it on the views after the ECO.
-- Shift-mode hold in flat timing and the shift-mode clock figures are not judged: with test_mode held at 1, OpenSTA gives every gated clock 0 ps of source latency (150 to 330 ps missing), and the own scripts stop on it. signoff's shift timing runs on the same timer and was not checked against this.
-- Surviving mutants (answered by equivalence or out of reach of a short run): ctt_chan 3, 12, 13, 21, 92, 109; ctt_top three of 30, listed in its run's report.
+- Flat timing, hold at FF: -0.7 ps on four endpoints of u_chan0's clk_half (h0_treq_desc into u_allocator), in func and shift; u_chan1 +0.7, u_chan2 +1.7, u_chan3 +6.1 ps. Sign-off on the partition's views reads the top's hold at +8.1 ps, since the views carry no on-chip variation, and the top's hold ECO works on the views. The next step is a hold list for the top taken from flat timing.
+- Skew across the block on clk_half: 105.1 ps at SS against 100, between the partitions' latest clk_half register and an early top register; the top's own clk_half registers spread over 68.6 ps after routing. Every crossing between top and partition clock domains meets the limit (88.8 ps at worst).
+- The timing models carry no on-chip variation and no earliest clock-to-output arc; against flat timing with derates they read setup up to 72.8 ps and hold up to 32.7 ps early (`make view-check` on the earlier ctt_top_final hand-off, not yet run on the release layouts). doc/integration.rst gives the margins a chip team adds.
+- The partition meets setup at SS by 1.0 ps (treq_phase output), since the second ECO's setup repair stopped on a net whose global route missed a pin (RSZ-0074, runs/ctt_chan_rebuild.rst). It passes, but with no margin.
+- `signoff run --release`, `make handoff` and `make view-check` were not run on the release layouts, and the CI figure above is from a clean clone of an earlier commit (1283057); the CI steps have not changed since except for the top's added ECO stage, which CI does not build.
+- Surviving mutants (runs/mutants.rst): ctt_chan 12 (the wheel RAM's write enable, out of reach while the check starts the RAM at all ones), with 3, 13, 21 and 109 equivalent at the ports and 28 proved equivalent by the check itself; ctt_top 27 survives and 21 is equivalent.
 
 ## Tools
 
@@ -57,18 +57,20 @@ The installed `signoff` command is the project's sign-off and is required. So ar
 
     bash .ci/run
 
-runs `make ci`: the function checks of both levels (lock, design, bench, coverage and mutants at the top), the four-state reset simulation and its self-test, the partition through global placement and scan stitch with its constraint and floorplan checks and their self-test, the early constraint checks of both levels, and the top's synthesis. In a clean clone with an empty HOME and no flow variables set it took 33 minutes on a loaded 15-core machine, most of it in the top's coverage and mutants (17 minutes) and the partition's placement (11 minutes).
+runs `make ci` (scripts/ci_checks.sh): three groups side by side at pinned thread counts. The function group runs lock, design, bench, coverage and mutants of the top (6 threads). The partition group runs the partition's lock, design and bench, then the partition through global placement and scan stitch with its floorplan checks and their self-test, and the early constraint checks (4 threads). The third group runs the four-state reset simulation and its self-test, the top's synthesis and its early constraint checks (2 threads). In a clean clone of commit 1283057 with an empty HOME and no flow variables set, it passed in 18.5 minutes on this 15-core machine while a partition build ran beside it; memory in use peaked at 45 GB of 47, most of it the top's mutant runs.
 
 ## Build
 
 | target | what it makes |
 |---|---|
 | make chan-synth, chan-floorplan, chan-gpl, chan-place | the partition, stage by stage, in build/ctt_chan |
-| make chan-cts, chan-hold, chan-grt, chan-route, chan-eco, chan-final, chan-gds | clock tree, hold repair at the fast corner, global and detailed routing, the ECO on the routed database, fill, and the partition's GDS |
-| make chan-views | the partition's LEF and its Liberty at the slow, typical and fast corners, each corner in a session of its own |
-| make top-synth, top-floorplan, top-gpl, top-place, top-cts, top-route, top-final, top-gds | the top, stage by stage, in build/ctt_top |
-| make signoff | both levels from the checkout to GDS, `signoff run` at each level, and the checks below (hours) |
-| make flat-timing, clock-report | flat timing of the top with the four partitions, both modes at SS and FF; insertion, skew and crossing-register arrivals |
+| make chan-cts, chan-hold, chan-grt, chan-route | clock tree with its domains balanced, hold repair at the fast corner, global and detailed routing |
+| make chan-eco, chan-final, chan-gds | two ECO rounds on the routed database (flow/ctt_chan/eco.tcl and eco_timing.tcl: slew, setup and hold on the flow's extraction, clock gate enables on their ports' first buffers, rerouting of the changed nets only), fill, and the partition's GDS |
+| make chan-views | the partition's LEF and its Liberty at the slow, typical and fast corners in func and shift, each corner and mode in a session of its own |
+| make top-synth, top-floorplan, top-gpl, top-place, top-cts, top-route | the top, stage by stage, in build/ctt_top, on the partition's views |
+| make top-eco, top-final, top-gds | hold ECO on the routed top (flow/ctt_top/eco.tcl: hold listed on extracted parasitics at the fast corner alone, delay cells where setup allows, rerouting of the changed nets), fill, and the block's GDS with the partition's layout in its four places |
+| make signoff | both levels from the checkout to GDS, `signoff run` at each level, and the checks below (hours); SIGNOFF_RECORD=1 renews runs/signoff.csv |
+| make flat-timing, clock-report, chan-clock-report | flat timing of the top with the four partitions, both modes at SS and FF; insertion, skew and crossing-register arrivals for the block and for the partition alone |
 | make idle-power, scan-shift, cell-share, floorplan-figures, reset-x | idle power against the workload's, a shift through every chain, the SLVT share, utilization and channel widths, the four-state reset simulation |
 | make handoff | after make signoff: the block's and the partition's GDS, LEF abstracts, timing models in both modes at SS, TT and FF, netlists, SPEF, DEF and constraints in build/handoff, with a manifest (doc/integration.rst) |
 | make view-check | each level's timing models against flat timing at its ports, both modes at SS and FF |
