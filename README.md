@@ -10,7 +10,7 @@ The specification is doc/plan.rst, the ports and registers doc/interface.rst, th
 
 Both levels say SIGNOFF PASS in the release run below: ctt_chan with 28 checks passed and ctt_top with 29, in both modes. The block is not yet released: two of the project's own checks still miss on the same layouts (hold at FF in flat timing by 0.7 ps, and clk_half skew across the block by 5.1 ps), `signoff run --release` has not been run at either level, and the hand-off views (`make handoff`) have not been built from these databases. RTL freeze is declared; the one change since 429dede is the allocator's credit fix (fe19002, doc/plan.rst). The die outline is 497.45 x 198.99 um (2.50:1).
 
-Figures come from one `make signoff SIGNOFF_RECORD=1` run of commit 48efcc7 (runs/release.rst), which rebuilt both levels from an empty build folder to GDS, ran `signoff run` at each level and the project's own checks on the same layouts (build/checks). runs/signoff.csv holds that run's recorded figures.
+Figures come from the release run (runs/release.rst). Its build folder started empty. The partition was built to GDS by `make chan-final chan-gds`, which stopped twice in its ECO stages and was started again after each fix to their scripts (the stages before them ran once). `make signoff SIGNOFF_RECORD=1` on commit 48efcc7 then found the partition up to date by content, built the top from its floorplan to GDS on the partition's views, and ran `signoff run` at each level and the project's own checks on the same layouts (build/checks). runs/signoff.csv holds that run's recorded figures. A single `make signoff` from a clean checkout has not been run on this commit.
 
 | target | limit | measured | check |
 |---|---|---|---|
