@@ -46,7 +46,7 @@ Each miss below stands in signoff/pending with its figure and cause.
 - Skew across the block on clk_half: 105.1 ps at SS against 100, between the partitions' latest clk_half register and an early top register; the top's own clk_half registers spread over 68.6 ps after routing. Every crossing between top and partition clock domains meets the limit (88.8 ps at worst).
 - The timing models carry no on-chip variation and no earliest clock-to-output arc; against flat timing with derates they read setup up to 72.8 ps and hold up to 32.7 ps early (`make view-check` on the earlier ctt_top_final hand-off, not yet run on the release layouts). doc/integration.rst gives the margins a chip team adds.
 - The partition meets setup at SS by 1.0 ps (treq_phase output), since the second ECO's setup repair stopped on a net whose global route missed a pin (RSZ-0074, runs/ctt_chan_rebuild.rst). It passes, but with no margin.
-- `signoff run --release`, `make handoff` and `make view-check` were not run on the release layouts, and the CI figure above is from a clean clone of an earlier commit (1283057); the CI steps have not changed since except for the top's added ECO stage, which CI does not build.
+- `signoff run --release`, `make handoff` and `make view-check` were not run on the release layouts.
 - Surviving mutants (runs/mutants.rst): ctt_chan 12 (the wheel RAM's write enable, out of reach while the check starts the RAM at all ones), with 3, 13, 21 and 109 equivalent at the ports and 28 proved equivalent by the check itself; ctt_top 27 survives and 21 is equivalent.
 
 ## Tools
@@ -57,7 +57,7 @@ The installed `signoff` command is the project's sign-off and is required. So ar
 
     bash .ci/run
 
-runs `make ci` (scripts/ci_checks.sh): three groups side by side at pinned thread counts. The function group runs lock, design, bench, coverage and mutants of the top (6 threads). The partition group runs the partition's lock, design and bench, then the partition through global placement and scan stitch with its floorplan checks and their self-test, and the early constraint checks (4 threads). The third group runs the four-state reset simulation and its self-test, the top's synthesis and its early constraint checks (2 threads). In a clean clone of commit 1283057 with an empty HOME and no flow variables set, it passed in 18.5 minutes on this 15-core machine while a partition build ran beside it; memory in use peaked at 45 GB of 47, most of it the top's mutant runs.
+runs `make ci` (scripts/ci_checks.sh): three groups side by side at pinned thread counts. The function group runs lock, design, bench, coverage and mutants of the top (6 threads). The partition group runs the partition's lock, design and bench, then the partition through global placement and scan stitch with its floorplan checks and their self-test, and the early constraint checks (4 threads). The third group runs the four-state reset simulation and its self-test, the top's synthesis and its early constraint checks (2 threads). In a clean clone of commit 48efcc7 with an empty HOME and no flow variables set, it passed (10 of 10 steps) in 18.5 minutes on this 15-core machine while flat timing ran beside it. Memory is its limit: the top's mutant runs take most of it, and with the partition's placement beside them (in an earlier dry run) 45 GB of the machine's 47 were in use.
 
 ## Build
 
