@@ -19,7 +19,7 @@ Verdicts
    SIGNOFF PASS ctt_chan: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS ctt_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-record is not applicable because the run wrote runs/signoff.csv (``--record``); the file in this commit is that output. ``signoff run --release`` was not run at either level in this session.
+record is not applicable because the run wrote runs/signoff.csv (``--record``); the file in this commit is that output. ``signoff run --release`` has not been run at either level.
 
 Main figures
 ------------
@@ -103,4 +103,4 @@ The flat timing and clock report lines above are from a copy of those checks sta
 Misses
 ------
 
-Both sign-off runs pass. Two own checks miss, and stand in signoff/pending with their figures and causes: hold at FF in flat timing (-0.7 ps, four endpoints in u_chan0) and clk_half skew across the block (105.1 ps against 100). ``signoff run --release``, ``make handoff`` and ``make view-check`` were not run on these layouts in this session.
+Both sign-off runs pass. Two own checks miss, and stand in signoff/pending with their figures and causes: hold at FF in flat timing (-0.7 ps, four endpoints in u_chan0) and clk_half skew across the block (105.1 ps against 100). ``signoff run --release``, ``make handoff`` and ``make view-check`` have not been run on these layouts.
