@@ -16,7 +16,7 @@ SIGNATURE ?= flow/scripts/signature.sh
 CHAN_VIEW_STAGE ?= 6_final
 
 top_dont_use = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
-top_openroad = TOP_BUILD=$(TOP_BUILD) CHAN_VIEWS=$(CHAN_VIEWS) CORES=$(CORES) $(OPENROAD) -exit -no_init -threads $(CORES)
+top_openroad = TOP_BUILD=$(TOP_BUILD) CHAN_BUILD=$(CHAN_BUILD) CHAN_VIEWS=$(CHAN_VIEWS) CORES=$(CORES) $(OPENROAD) -exit -no_init -threads $(CORES)
 
 # Runs a step with its log in LOGS and prints its time: $(call top_timed,LOGS,NAME,COMMAND)
 define top_timed
@@ -121,7 +121,11 @@ $(eval $(call top_stage,3_scan,scan_stitch,$(TOP_BUILD)/3_gpl.odb,flow/scripts/s
 $(eval $(call top_stage,3_place,place,$(TOP_BUILD)/3_scan.odb))
 $(eval $(call top_stage,4_cts,cts,$(TOP_BUILD)/3_place.odb,$(CHAN_VIEWS)/ctt_chan_slow.clocks))
 $(eval $(call top_stage,5_route,route,$(TOP_BUILD)/4_cts.odb))
-$(eval $(call top_stage,5_eco,eco,$(TOP_BUILD)/5_route.odb,flow/ctt_top/eco_hold_list.tcl flow/scripts/extraction.tcl flow/scripts/eco_route.tcl))
+# The ECO times the top across the hierarchy with the routed partition's
+# netlist and parasitics, so it depends on them too
+$(eval $(call top_stage,5_eco,eco,$(TOP_BUILD)/5_route.odb,flow/ctt_top/eco_hold_list.tcl flow/scripts/extraction.tcl flow/scripts/eco_route.tcl \
+  flow/ctt_top/eco_flat_hold_list.tcl flow/ctt_top/eco_clock_balance.tcl flow/ctt_top/eco_chan_netlist.tcl \
+  scripts/timing_session.tcl scripts/icg_liberty.sh constraints/ctt_top.shift.sdc $(CHAN_BUILD)/6_final.odb $(CHAN_BUILD)/6_final.spef))
 $(eval $(call top_stage,6_final,final,$(TOP_BUILD)/5_eco.odb))
 
 # GDS, with the routed partition's layout in each of the four places
