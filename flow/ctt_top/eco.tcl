@@ -184,18 +184,55 @@ set markers_in [marker_count $build/reports/5_route_drc.rpt]
 set balance_list $build/${output_stage}_balance.txt
 set skew_in [clock_balance $input_stage $balance_list $build/reports/${output_stage}_balance_in.rpt 1]
 set swaps 0
-foreach entry [hold_entries $balance_list] {
+set resized {}
+set entries [hold_entries $balance_list]
+if {[llength $entries]} {
+  global_route -start_incremental
+}
+foreach entry $entries {
   lassign $entry name master_name
   set inst [$block findInst $name]
   set master [[ord::get_db] findMaster $master_name]
   if {$inst eq "NULL" || $master eq "NULL"} {
     error "eco: clock balance swap $name to $master_name names no cell or master"
   }
-  puts "eco: clock balance, $name [[$inst getMaster] getName] to $master_name"
+  set old_master [$inst getMaster]
+  puts "eco: clock balance, $name [$old_master getName] to $master_name"
   if {![$inst swapMaster $master]} {
     error "eco: $name could not take $master_name"
   }
+  if {[$master getWidth] != [$old_master getWidth]} {
+    lappend resized $inst
+  }
   incr swaps
+}
+# A smaller trunk buffer stands on the same sites with its pins elsewhere:
+# its nets are rerouted
+set markers_balance 0
+if {[llength $entries]} {
+  set nets [dict create]
+  foreach inst $resized {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  if {[dict size $nets]} {
+    puts "eco: clock balance, [llength $resized] smaller trunk buffers, [dict size $nets] nets rerouted"
+    set drc_report $build/reports/${output_stage}_drc_balance.rpt
+    eco_detailed_route $drc_report
+    global_connect
+    set markers_balance [marker_count $drc_report]
+  }
 }
 if {$swaps} {
   save_stage $build/$output_stage.odb
@@ -211,7 +248,7 @@ puts [format "eco: input setup %.1f ps (slow), hold %.1f ps (fast) and %.1f ps a
 set setup_out $setup_in
 set hold_out $hold_in
 set flat_hold_out $flat_hold_in
-set markers $markers_in
+set markers [expr {max($markers_in, $markers_balance)}]
 set added 0
 set skipped {}
 for {set round 1} {$round <= $max_rounds && [llength [hold_entries $hold_list]] > 0} {incr round} {

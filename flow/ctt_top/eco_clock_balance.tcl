@@ -17,12 +17,13 @@
 #
 # The trunk to the partitions (clock_branch_west and _east, clock_leaf0 to 3)
 # and the delay chain ahead of the top's clk_half gate (clock_delay_gate_*)
-# are the places to trim. Each of their cells can take
-# another threshold voltage of the same size, which has the same footprint,
-# so the swap needs no placement and no routing. The delay that each swap
+# are the places to trim. Each of their cells can take the other threshold
+# voltage of the same size, which has the same footprint and needs no
+# routing, and a trunk buffer a smaller size on the same sites, whose nets
+# the ECO then reroutes. The delay that each swap
 # adds is read here at the pins below it (the partitions' gate inputs, the
 # top gate's input), every combination is judged on the measured arrivals
-# plus those deltas, and among those within 2 ps of the lowest worst block
+# plus those deltas, and among those within 1 ps of the lowest worst block
 # skew, the one with the fewest swaps and then the least movement wins: every
 # picosecond that a partition's clock moves moves its ports' hold and setup
 # against the top's and the chip's registers.
@@ -155,21 +156,72 @@ if {$choose} {
   dict set probes top_chain [get_pins [get_full_name $gate]/CLK]
   set probe_base [probe_times $probes]
 
-  # Each element's options: {master early late levels}
+  # Each element's options: its master's other threshold voltage of the
+  # flow's two (the top's database holds no SLVT cells), and for the trunk's
+  # buffers the smaller sizes in the same voltage. A smaller cell stands on
+  # the same sites; its nets are rerouted. An option that leaves more than
+  # max_trunk_slew ps of slew at the cell's loads is not taken.
+  set max_trunk_slew 45.0
+  # The leaf pins that a net drives, through a partition's port to the net
+  # of the same name inside it
+  proc leaf_loads {net} {
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin direction] ne "input"} continue
+      if {[get_property [get_cells -of_objects $pin] is_hierarchical]} {
+        set inner [get_nets -quiet [get_full_name $pin]]
+        if {$inner eq ""} {
+          error "eco clock balance: no net inside [get_full_name $pin]"
+        }
+        lappend loads {*}[leaf_loads $inner]
+      } else {
+        lappend loads $pin
+      }
+    }
+    return $loads
+  }
+  proc load_slew {cell} {
+    set worst 0.0
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set loads [leaf_loads [get_nets -of_objects $output]]
+    if {![llength $loads]} {
+      error "eco clock balance: [get_full_name $cell] drives no leaf pin"
+    }
+    foreach pin $loads {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+  }
   set options [dict create]
+  set slews [dict create]
+  set refused {}
   dict for {name kind} $elements {
     set cell [get_cells $name]
     set master [get_property $cell ref_name]
     set own_lib [get_lib_cells */$master]
-    dict set options $name [list [list $master 0.0 0.0]]
-    foreach vt {R L SL} {
-      set other [regsub {_(R|L|SL)$} $master _$vt]
+    dict set options $name [list [list $master {}]]
+    set others {}
+    foreach vt {R L} {
+      lappend others [regsub {_(R|L)$} $master _$vt]
+    }
+    if {$kind eq "trunk"} {
+      foreach size {BUFx12f BUFx10 BUFx8} {
+        lappend others [regsub {^BUFx[0-9]+f?} $master $size]
+      }
+    }
+    foreach other [lsort -unique $others] {
       if {$other eq $master} continue
       set lib_cell [get_lib_cells -quiet */$other]
       if {$lib_cell eq ""} continue
       replace_cell $cell [lindex $lib_cell 0]
       set times [probe_times $probes]
+      set slew [load_slew $cell]
       replace_cell $cell [lindex $own_lib 0]
+      dict set slews $name $other $slew
+      if {$kind eq "trunk" && $slew > $max_trunk_slew} {
+        lappend refused [format "  %s -> %s: slew at its loads %.1f ps, over %.1f" $name $other $slew $max_trunk_slew]
+        continue
+      }
       # The probes that show this kind of element: a trunk cell moves the
       # partitions below it, a chain cell the top gate's input
       set moves [dict create]
@@ -248,7 +300,7 @@ if {$choose} {
   set best [tcl::mathfunc::min {*}[lmap r $results {lindex $r 0}]]
   set near {}
   foreach result $results {
-    if {[lindex $result 0] <= $best + 2.0} {
+    if {[lindex $result 0] <= $best + 1.0} {
       lappend near $result
     }
   }
@@ -270,8 +322,11 @@ if {$choose} {
           lappend text [format "%s %+.1f/%+.1f" $probe {*}$el]
         }
       }
-      puts $report "  $name -> $master: [join $text {, }]"
+      puts $report [format "  %s -> %s: %s; slew at its loads %.1f ps" $name $master [join $text {, }] [dict get $slews $name $master]]
     }
+  }
+  if {[llength $refused]} {
+    puts $report "options not taken:\n[join $refused \n]"
   }
   puts $report [format "combinations judged: %d; lowest worst block skew %.1f ps, chosen %.1f ps (%d swaps), %.1f ps now" \
     [llength $results] $best $picked $swaps $base_worst]
