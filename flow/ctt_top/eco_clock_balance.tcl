@@ -160,8 +160,10 @@ if {$choose} {
   # flow's two (the top's database holds no SLVT cells), and for the trunk's
   # buffers the smaller sizes in the same voltage. A smaller cell stands on
   # the same sites; its nets are rerouted. An option that leaves more than
-  # max_trunk_slew ps of slew at the cell's loads is not taken.
-  set max_trunk_slew 45.0
+  # max_slew_rise ps of slew at the cell's loads over what its present cell
+  # leaves is not taken (the trunk's branches leave about 110 ps at SS, its
+  # leaves about 50 ps at the partitions' first buffers).
+  set max_slew_rise 10.0
   # The leaf pins that a net drives, through a partition's port to the net
   # of the same name inside it
   proc leaf_loads {net} {
@@ -200,6 +202,8 @@ if {$choose} {
     set master [get_property $cell ref_name]
     set own_lib [get_lib_cells */$master]
     dict set options $name [list [list $master {}]]
+    set own_slew [load_slew $cell]
+    dict set slews $name $master $own_slew
     set others {}
     foreach vt {R L} {
       lappend others [regsub {_(R|L)$} $master _$vt]
@@ -218,8 +222,8 @@ if {$choose} {
       set slew [load_slew $cell]
       replace_cell $cell [lindex $own_lib 0]
       dict set slews $name $other $slew
-      if {$kind eq "trunk" && $slew > $max_trunk_slew} {
-        lappend refused [format "  %s -> %s: slew at its loads %.1f ps, over %.1f" $name $other $slew $max_trunk_slew]
+      if {$slew > $own_slew + $max_slew_rise} {
+        lappend refused [format "  %s -> %s: slew at its loads %.1f ps against %.1f ps now" $name $other $slew $own_slew]
         continue
       }
       # The probes that show this kind of element: a trunk cell moves the
@@ -314,6 +318,7 @@ if {$choose} {
   }
   puts $report "swap options, shifts at the probes (early/late ps):"
   dict for {name opts} $options {
+    puts $report [format "  %s, now %s: slew at its loads %.1f ps" $name [lindex $opts 0 0] [dict get $slews $name [lindex $opts 0 0]]]
     foreach option [lrange $opts 1 end] {
       lassign $option master moves
       set text {}
