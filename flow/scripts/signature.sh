@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # Content hash of a stage's inputs: signature.sh OUT FILE... [-- SETTINGS]
 # OUT is touched only when the hash changes, so make follows content, not dates.
+# Files under the checkout are named relative to it, so that a checkout in
+# another folder finds its stages up to date.
 set -euo pipefail
 out="$1"
 shift
@@ -14,9 +16,9 @@ mkdir -p "$(dirname "$out")"
 {
   for file in "${files[@]}"; do
     if [ -e "$file" ]; then
-      printf '%s  %s\n' "$(sha256sum < "$file" | cut -d' ' -f1)" "$file"
+      printf '%s  %s\n' "$(sha256sum < "$file" | cut -d' ' -f1)" "${file#"$PWD"/}"
     else
-      printf 'missing  %s\n' "$file"
+      printf 'missing  %s\n' "${file#"$PWD"/}"
     fi
   done
   printf 'settings  %s\n' "$*"
