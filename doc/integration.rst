@@ -39,7 +39,7 @@ ctt_top is a hard block of 497.45 x 198.99 um with one clock pin. It holds four 
      - this page and doc/interface.rst
      -
 
-Figures on this page come from the routed databases of the ctt_top_final run (commit ba6e4c7, runs/ctt_top_final.rst) on the ECO'd partition of the ctt_chan_route run (commit 873a466, runs/ctt_chan_route.rst), their sign-off outputs, and the project's own checks on them. Figures marked (R) are refreshed from the final full run.
+Figures on this page come from release 1.0 (commit 04e5208, runs/release_1_0.rst): the routed databases of both levels, their sign-off outputs, the hand-off built from them and the project's own checks on them.
 
 Outline and pins
 ----------------
@@ -59,7 +59,7 @@ The outline is a rectangle with its origin at the south-west corner. The partiti
      - 116.856 x 133.110
      - x = 0, 126.864, 253.728, 380.592; y = 5.94
 
-Every signal pin is an M5 rectangle of 0.024 x 0.48 um at the die edge, at a 0.192 um pitch within a group. The table gives each group's span along its edge, read off the hand-off abstract (R). The south groups repeat for every host N under partition N, 126.864 um apart, and the spans are those of host 0.
+Every signal pin is an M5 rectangle of 0.024 x 0.48 um at the die edge, at a 0.192 um pitch within a group. The table gives each group's span along its edge, read off the hand-off abstract. The south groups repeat for every host N under partition N, 126.864 um apart, and the spans are those of host 0.
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +108,7 @@ Clocks
 
 clk_root is the block's one clock pin: 850 MHz (1176.5 ps) in func and 200 MHz in shift. Every other clock is made inside from clk_root by a clock gate, so each of its rising edges is a clk_root rising edge (see Clocks and phases in doc/interface.rst). The chip only has to deliver clk_root with its own skew and jitter budget to the one pin at the middle of the north edge. The block's H-tree and the trees below the gates balance every leaf to one latency.
 
-The insertion delay below is counted from the clk_root pin to the register clock pins, with the 5% derate applied early (first figure) and late (second). It comes from ``make clock-report`` on the sign-off outputs of the ctt_top_final run, in func (R). Shift was not measured, for the reason under Open items.
+The insertion delay below is counted from the clk_root pin to the register clock pins, with the 5% derate applied early (first figure) and late (second). It comes from ``make clock-report`` on the sign-off outputs of release 1.0, in func, at SS (the run's own step) and at FF (``make clock-report CLOCK_CORNERS=FF TIMING_MODES=func`` on the same outputs). In shift every clock is clk_root, and the SS figures of shift equal those of func.
 
 .. list-table::
    :header-rows: 1
@@ -121,25 +121,25 @@ The insertion delay below is counted from the clk_root pin to the register clock
    * - clk_root
      - block pin
      - phase counters, gate enables, reset pipeline, phase outputs
-     - 407.4 to 499.3
-     - 249.6 to 301.3
+     - 395.2 to 467.8
+     - 230.1 to 289.9
    * - clk_core
      - a gate in each partition
      - matcher, record banks, free list, tag state
-     - 424.6 to 512.5
-     - 269.3 to 327.1
+     - 428.0 to 517.4
+     - 268.7 to 328.7
    * - clk_half
      - a gate in each partition and one in the top
      - tag requests, lookups, wheel writes, event queue; AXI, function table, event log
-     - 398.9 to 544.5
-     - 244.2 to 329.1
+     - 414.9 to 517.8
+     - 235.8 to 324.2
    * - clk_qtr
      - a gate in each partition
      - tick counter, wheel scan
-     - 426.5 to 508.5
-     - 266.5 to 319.9
+     - 435.4 to 511.9
+     - 267.8 to 319.7
 
-The limits are 595 ps for clk_core and 715 ps for the divided clocks at SS. In shift every gate is held open by test_mode, and all four clocks are clk_root.
+The limits are 595 ps for clk_core and 715 ps for the divided clocks at SS. The top's ECO balances the partitions' trunk and the top's clk_half against each other at SS (runs/ctt_top_eco_flat.rst), where the block's skew limit is judged; at FF the top's clk_half registers come about 26 ps before the partitions'. In shift every gate is held open by test_mode, and all four clocks are clk_root.
 
 Phase outputs
 ~~~~~~~~~~~~~
@@ -239,7 +239,7 @@ The budgets are the external delays that the chip may spend outside the block, f
 
 Every port is driven in the constraints by BUFx2_ASAP7_75t_R and loaded with 4 fF, so the chip's own driver and wire at a port must not be slower than these.
 
-sdc/ holds the constraints of both levels as they were built and signed off, with the reason for every exception. Their port budgets call at_mean_arrival from the sign-off tool's /opt/signoff/sdc.tcl, which picks the register nearest the mean clock arrival once the tree is built. sdc/resolved holds the same constraints read on the sign-off netlist and SPEF and written back by write_sdc, with that register named, so they need no script of ours. The hand-off reads each level's constraints in a fresh session on its netlist (checks/sdc_LEVEL.MODE.txt, R). They read without a warning of their own. At the top, the multicycles on the partitions' clk_half pins also name the 31 treq_desc bits per partition that the partition never reads, so the timer warns 248 times that they are no endpoints. check_setup then reports the five reset inputs without an input delay (they have their maximum delay instead) and, in func, scan_out[9:2] without an output delay (see Open items).
+sdc/ holds the constraints of both levels as they were built and signed off, with the reason for every exception. Their port budgets call at_mean_arrival from the sign-off tool's /opt/signoff/sdc.tcl, which picks the register nearest the mean clock arrival once the tree is built. sdc/resolved holds the same constraints read on the sign-off netlist and SPEF and written back by write_sdc, with that register named, so they need no script of ours. The hand-off reads each level's constraints in a fresh session on its netlist (checks/sdc_LEVEL.MODE.txt). They read without a warning of their own. At the top, the multicycles on the partitions' clk_half pins also name the 31 treq_desc bits per partition that the partition never reads, so the timer warns 248 times that they are no endpoints. check_setup then reports, in both modes, the five reset inputs without an input delay and their five first endpoints as unconstrained (they have their maximum delay instead).
 
 Timing views
 ------------
@@ -267,7 +267,7 @@ Agreement with flat timing
 
 ``make view-check`` times every port of a level twice, flat on the routed netlists with SPEF and the level's generated clocks (scripts/view_check.tcl, SIDE=flat), and on the model alone under a wrapper (SIDE=view), with the same clock pin, port delays of 0 ps, 4 fF loads and no drivers. From each port's worst slack it derives the arc of the model's own kind and compares them per class. A class fails where any port differs by more than 10 ps, or is timed on one side only. It does so twice, without derates on either side (how far the model follows the netlist), and with the constraints' derates on the flat side and the same derates on the model's instance (what a chip team sees). ``make view-check-selftest`` gives it the partition's FF model as its SS model, and the check must fail the nominal setup class, which the right model passes.
 
-The table gives the worst difference (model minus flat, ps) of each class over all ports, from ``make view-check`` on the hand-off of the ctt_top_final run (R). func and shift give the same figures, since the worst ports are the same.
+The table gives the worst difference (model minus flat, ps) of each class over all ports, from ``make view-check`` on the hand-off of release 1.0. func and shift give the same figures, since the worst ports are the same.
 
 .. list-table::
    :header-rows: 1
@@ -285,43 +285,43 @@ The table gives the worst difference (model minus flat, ps) of each class over a
      - 0.0
      - 0.0
      - -0.3
-     - +38.2
-     - -72.8
-     - -32.7
-     - -0.4
-     - +36.3
+     - +31.3
+     - -68.7
+     - -40.1
+     - -0.3
+     - +29.7
    * - ctt_top, FF
      - 0.0
      - 0.0
      - -0.3
-     - +19.7
-     - -42.0
-     - -21.2
-     - -0.4
-     - +18.7
+     - +15.2
+     - -41.7
+     - -24.7
+     - -0.3
+     - +14.4
    * - ctt_chan, SS
      - 0.0
      - 0.0
      - -0.4
-     - +34.2
-     - -62.7
-     - -18.9
+     - +33.1
+     - -58.5
+     - -23.6
      - -0.4
-     - +32.5
+     - +31.4
    * - ctt_chan, FF
      - 0.0
      - 0.0
      - -0.4
-     - +16.8
-     - -35.4
-     - -11.4
+     - +17.0
+     - -35.2
+     - -13.4
      - -0.4
-     - +15.9
+     - +16.2
 
 Without derates the models follow the netlists to within 0.4 ps for every setup, hold and latest output arc, in both modes, so the generated clocks, the gates held open in shift and the parasitics all reach the models. Two classes fail, for causes in the model writer rather than in the design:
 
-- With derates, setup and hold read early, up to 72.8 ps at h0_treq_valid for setup and 32.7 ps at scan_in[3] for hold (ctt_top at SS), because the on-chip variation of the data and clock paths inside the block is not in the model. The difference is about 5% of the data delay plus the clock insertion at each port. A chip team can cover it with 75 ps of setup and 35 ps of hold uncertainty at SS (45 and 25 ps at FF) on the paths to the block's inputs.
-- The earliest output edge reads up to 38.2 ps late at SS (19.7 ps at FF), since the model keeps only the latest path of each output. A chip team should take 40 ps at SS (20 ps at FF) off the block's clock-to-output for hold at the receivers.
+- With derates, setup and hold read early, up to 68.7 ps at h2_treq_valid for setup and 40.1 ps at scan_in[9] for hold (ctt_top at SS), because the on-chip variation of the data and clock paths inside the block is not in the model. The difference is about 5% of the data delay plus the clock insertion at each port. A chip team can cover it with 75 ps of setup and 45 ps of hold uncertainty at SS (45 and 25 ps at FF) on the paths to the block's inputs.
+- The earliest output edge reads up to 31.3 ps late at SS (15.2 ps at FF), since the model keeps only the latest path of each output. A chip team should take 35 ps at SS (20 ps at FF) off the block's clock-to-output for hold at the receivers.
 
 Both stand in signoff/pending under view_check.
 
@@ -339,20 +339,20 @@ The requirements allow 3% static IR drop per rail. Since the drops of the levels
      - value
      - run
    * - static IR drop, top
-     - 1.93% (13.5 mV) against 2.5% (R)
-     - signoff ir of ctt_top_final
+     - 2.31% (16.1 mV) on VDD, 2.20% (15.4 mV) on VSS, against 2.5%
+     - signoff ir of ctt_top, release 1.0
    * - static IR drop, each partition
-     - 0.23% (1.6 mV) against 0.5% (R)
-     - signoff ir of ctt_chan_route
+     - 0.17% (1.17 mV) on VSS, 0.16% on VDD, against 0.5%
+     - signoff ir of ctt_chan, release 1.0
    * - power of one partition, func, full load, TT
-     - 27.7 mW, of which 10.5 mW in its memories (estimate) (R)
-     - signoff power of ctt_chan_route, activity of the sustained workload
+     - 27.8 mW, of which 10.5 mW in its memories (estimate)
+     - signoff power of ctt_chan, release 1.0, activity of the sustained workload
    * - power of the block, func, full load, TT
-     - 125.7 mW, of which 121.1 mW in the partitions and the top's memories (estimate) (R)
-     - signoff power of ctt_top_final
+     - 126.2 mW, of which 121.4 mW in the partitions and the top's memories (estimate)
+     - signoff power of ctt_top, release 1.0
    * - idle standard-cell power of a partition against full load, SS
-     - 4.25% (0.69 mW against 16.17 mW) (R)
-     - make idle-power on ctt_chan_route
+     - 4.25% (0.69 mW against 16.16 mW)
+     - make idle-power, release 1.0
    * - power in shift
      - not measured
      -
@@ -362,7 +362,7 @@ The memory figures use the requirements' power per macro and the kit's typical-o
 Scan
 ----
 
-The block has ten scan chains at its pins, from scan_in[K] to scan_out[K]. Chains 0 and 1 are in the top, and chains 2N + 2 and 2N + 3 in partition N. To shift, the chip holds test_mode and scan_en at 1 and runs clk_root at up to 200 MHz. test_mode opens every clock gate, so all internal clocks are clk_root. Every chain inverts an odd number of times through the scan flops' QN outputs. The lengths come from the routed databases of the same runs, and ``make scan-shift`` shifts a pattern through every chain in simulation (R).
+The block has ten scan chains at its pins, from scan_in[K] to scan_out[K]. Chains 0 and 1 are in the top, and chains 2N + 2 and 2N + 3 in partition N. To shift, the chip holds test_mode and scan_en at 1 and runs clk_root at up to 200 MHz. test_mode opens every clock gate, so all internal clocks are clk_root. Each scan flop passes its data through its QN output, so a chain inverts when it holds an odd number of them. The lengths and polarities come from the routed databases of release 1.0, and ``make scan-shift`` shifts a pattern through every chain in simulation.
 
 .. list-table::
    :header-rows: 1
@@ -377,18 +377,23 @@ The block has ten scan chains at its pins, from scan_in[K] to scan_out[K]. Chain
      - 1,778 each
      - true
      - 1 in chain 0
-   * - 2 to 9
-     - partitions 0 to 3, two each
-     - 3,599 each
+   * - 2, 4, 6, 8
+     - partitions 0 to 3, first chain
+     - 3,605 each
      - inverted
-     - 1 in the first, 2 in the second chain of each partition
+     - 1
+   * - 3, 5, 7, 9
+     - partitions 0 to 3, second chain
+     - 3,606 each
+     - true
+     - 2
 
 A block reset must follow every shift, since the phase counters hold scan data. In func, test_mode and scan_en must be 0, and every scan_out is held at 0 by test_mode.
 
 Open items
 ----------
 
-The release run (runs/release.rst, commit 48efcc7) rebuilt both levels; both say SIGNOFF PASS. The other tables on this page still come from the earlier ctt_top_final run, since ``make handoff`` and ``make view-check`` were not run on the release layouts. signoff/pending holds every miss with its figure and cause, and these are the ones that bear on integration:
+Release 1.0 (runs/release_1_0.rst) says SIGNOFF PASS at both levels, and every own check passes on its layouts. signoff/pending holds what is still open, and these are the items and margins that bear on integration:
 
 .. list-table::
    :header-rows: 1
@@ -396,15 +401,15 @@ The release run (runs/release.rst, commit 48efcc7) rebuilt both levels; both say
    * - item
      - figure
      - effect at the chip
-   * - hold at FF in flat timing, func and shift
-     - -0.7 ps on four endpoints of u_chan0 (hN_treq_desc into the allocator); sign-off on the partition's views reads +8.1 ps
-     - the block is 0.7 ps short of hold at FF against the minimum input budget of h0_treq_desc, until the top's hold list is taken from flat timing
-   * - clk_half skew across the block
-     - 105.1 ps at SS against 100 ps; every crossing between top and partition clocks meets 100 ps (88.8 ps at worst)
-     - none at the ports
-   * - setup margin inside the partition
-     - +1.0 ps at SS on treq_phase (clk_root)
-     - none at the ports; the output budget of hN_treq_phase is met with no margin inside the block
    * - views against flat timing
      - no OCV inside the models and no earliest clock-to-output arc (see Agreement with flat timing)
      - the chip adds derates and a hold margin at the block's outputs
+   * - hold at FF in flat timing, func and shift
+     - met by 4.2 ps (h1_treq_desc[5] into u_chan1's allocator); sign-off on the partition's views reads the top's hold at +8.1 ps
+     - the minimum input budget of 0 ps at the hN_treq ports stands with 4.2 ps inside the block
+   * - setup margin inside the partition
+     - +1.0 ps at SS on treq_phase (clk_root)
+     - the output budget of hN_treq_phase is met with 1.0 ps inside the partition; at the block's pin the top reads +39.1 ps on h1_treq_phase
+   * - clk_half skew across the block
+     - 94.4 ps at SS against 100 ps
+     - none at the ports

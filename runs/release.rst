@@ -19,7 +19,7 @@ Verdicts
    SIGNOFF PASS ctt_chan: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS ctt_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-record is not applicable because the run wrote runs/signoff.csv (``--record``); the file in this commit is that output. ``signoff run --release`` has not been run at either level.
+record is not applicable because the run wrote runs/signoff.csv (``--record``); the file in this commit is that output. ``signoff run --release`` was not run at either level in this run; it passed later at ctt_chan on the same partition layout, and at ctt_top on the top of release 1.0 (runs/release_1_0.rst).
 
 Main figures
 ------------

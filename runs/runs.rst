@@ -136,3 +136,13 @@ One row per run that reached a stage. Figures are at SS with 5% OCV unless a row
      - none
      - 0 router markers, 0 deck markers
      - 3,262 top cells as sign-off counts them, 64,326 memories and partitions, 98,987 die
+   * - ctt_top release 1.0 (runs/release_1_0.rst, runs/ctt_top_eco_flat.rst)
+     - ctt_top
+     - 04e5208, on the partition of the release run (48efcc7)
+     - ECO with clock balance across the hierarchy and flat hold list, fill, GDS; signoff run: SIGNOFF PASS
+     - +39.1 (h1_treq_phase output); TT +75.3, FF +94.7; flat +28.3 (clk_root)
+     - 0
+     - +8.1 at FF on the partition's views; flat +4.2 at FF (u_chan1)
+     - none
+     - 0 router markers, 0 deck markers
+     - 3,262 top cells as sign-off counts them, 64,326 memories and partitions, 98,987 die

@@ -24,17 +24,17 @@ ctt_top,bench_idle_start_ns,1630
 ctt_top,bench_one_parity_cycles_per_completion,2.0117
 ctt_top,bench_workload_end_ns,13677.4
 ctt_top,bench_workload_start_ns,1912.4
-ctt_top,cell_area_um2,3262.48
+ctt_top,cell_area_um2,3261.66
 ctt_top,core_area_um2,97912.7
 ctt_top,die_area_um2,98987.2
 ctt_top,excepted_endpoints,1516
 ctt_top,exceptions,13
-ctt_top,hold_slack_ns,0.00807
+ctt_top,hold_slack_ns,0.008074
 ctt_top,max_delays_ns,1.176
 ctt_top,multicycles,3
 ctt_top,period_ns,1.1765
-ctt_top,power_mw,126.173
-ctt_top,setup_slack_ns,0.031872
+ctt_top,power_mw,126.165
+ctt_top,setup_slack_ns,0.039131
 ctt_top,synth_cells,20428
 ctt_top,timed_endpoints,17034
-ctt_top,wire_length_um,196547
+ctt_top,wire_length_um,196545

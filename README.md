@@ -8,22 +8,22 @@ The specification is doc/plan.rst, the ports and registers doc/interface.rst, th
 
 ## Status
 
-Both levels say SIGNOFF PASS in the release run below: ctt_chan with 28 checks passed and ctt_top with 29, in both modes. The block is not yet released: two of the project's own checks still miss on the same layouts (hold at FF in flat timing by 0.7 ps, and clk_half skew across the block by 5.1 ps), `signoff run --release` has not been run at either level, and the hand-off views (`make handoff`) have not been built from these databases. RTL freeze is declared; the one change since 429dede is the allocator's credit fix (fe19002, doc/plan.rst). The die outline is 497.45 x 198.99 um (2.50:1).
+**Release 1.0** is commit 04e5208. Both levels say SIGNOFF PASS in both modes: ctt_chan with 28 checks passed and ctt_top with 29, and `signoff run --release` passes at both levels (ctt_chan 29 checks, on the same partition layout from a checkout of c8cdda4; ctt_top 30 checks). Every own check passes on the same layouts: flat timing in both modes at SS and FF, insertion, skew and crossing-register arrivals, idle power, SLVT share, utilization and channels, scan shift and the four-state reset simulation. One hand-off check misses: the timing models against flat timing (`make view-check`, below and in signoff/pending), since the model writer leaves on-chip variation out and keeps only the latest clock-to-output path of each output. RTL freeze is declared; the one change since 429dede is the allocator's credit fix (fe19002, doc/plan.rst). The die outline is 497.45 x 198.99 um (2.50:1).
 
-Figures come from the release run (runs/release.rst). Its build folder started empty. The partition was built to GDS by `make chan-final chan-gds`, which stopped twice in its ECO stages and was started again after each fix to their scripts (the stages before them ran once). `make signoff SIGNOFF_RECORD=1` on commit 48efcc7 then found the partition up to date by content, built the top from its floorplan to GDS on the partition's views, and ran `signoff run` at each level and the project's own checks on the same layouts (build/checks). runs/signoff.csv holds that run's recorded figures. A single `make signoff` from a clean checkout has not been run on this commit.
+Figures come from one `make signoff SIGNOFF_RECORD=1` from a clean clone of 04e5208, then `make handoff`, `make view-check` and `signoff run --release` at each level (runs/release_1_0.rst). The build folder was the cache of the release run of 48efcc7 (runs/release.rst), so only stages whose inputs had changed ran: the top's ECO, fill and GDS (and the partition's GDS, written again from the same database). The top's ECO now balances the block's clock trunk across the hierarchy and takes its hold list from flat timing as well as from the partition's views (runs/ctt_top_eco_flat.rst). runs/signoff.csv holds the run's recorded figures.
 
 | target | limit | measured | check |
 |---|---|---|---|
 | sustained completions, core cycles per header and host | at most 2.0 | 1.98 | signoff bench, test=workload |
 | setup, ctt_chan alone, func | 0 ps | SS +1.0 ps (treq_phase output), TT +35.2, FF +54.4 | signoff ctt_chan slack |
 | hold, ctt_chan alone, func and shift | 0 ps | FF +8.7 ps (cpl_hdr[8]), SS +33.6, TT +16.1 | signoff ctt_chan slack |
-| setup and hold, ctt_top on the partition's views, both modes at SS, TT and FF | 0 ps | met: setup SS +31.9 ps (h0_cpl_valid into u_chan0), TT +69.8, FF +89.5; hold FF +8.1 ps, SS +36.4, TT +17.9; shift setup SS +1,062.9 ps | signoff ctt_top slack |
-| flat timing, top and four partitions, both modes at SS and FF | 0 ps | setup met in both modes at SS and FF (+5.9 ps at worst, func SS, clk_root); hold met at SS (+36.4 ps), at FF -0.7 ps on 4 endpoints of u_chan0 (host port into the allocator) in both modes | make flat-timing |
-| insertion delay from the block pin, SS | clk_core 595 ps, divided clocks 715 ps | clk_core 523.9 ps, clk_half 523.1, clk_qtr 518.3 (clk_root 474.3); from the partition's own clk_root pin 413.0, 412.2, 407.5 | make clock-report, make chan-clock-report |
+| setup and hold, ctt_top on the partition's views, both modes at SS, TT and FF | 0 ps | setup SS +39.1 ps (h1_treq_phase output), TT +75.3, FF +94.7; hold FF +8.1 ps, SS +36.4, TT +17.9; shift setup SS +1,062.9 ps | signoff ctt_top slack |
+| flat timing, top and four partitions, both modes at SS and FF | 0 ps | setup +28.3 ps at worst (func SS, clk_root); hold +4.2 ps at worst (FF, h1_treq_desc[5] into u_chan1's allocator, func and shift), +36.4 ps at SS | make flat-timing |
+| insertion delay from the block pin, SS | clk_core 595 ps, divided clocks 715 ps | clk_core 517.4 ps, clk_half 517.8, clk_qtr 511.9 (clk_root 467.8); from the partition's own clk_root pin 413.0, 412.2, 407.5 | make clock-report, make chan-clock-report |
 | skew per domain in a partition, SS | 80 ps | clk_core 46.3, clk_half 42.3, clk_qtr 25.5, clk_root 30.0 ps | make chan-clock-report |
-| clock arrival difference at crossing registers, and skew across the block | 100 ps | inside a partition 96.0 ps at worst (clk_root to clk_half); between the top and the partitions 88.8 ps at worst (top clk_half to partition clk_half, 136 pairs); skew across the block clk_core 92.6, clk_qtr 79.6, clk_root 70.4, clk_half 105.1 ps (miss) | make chan-clock-report, make clock-report |
+| clock arrival difference at crossing registers, and skew across the block | 100 ps | inside a partition 96.0 ps at worst (clk_root to clk_half); between the top and the partitions 80.9 ps at worst (top clk_half to partition clk_half, 136 pairs); skew across the block clk_core 81.0, clk_half 94.4, clk_qtr 68.0, clk_root 64.2 ps | make chan-clock-report, make clock-report |
 | idle standard-cell power against full load | at most 15% | 4.25% at SS (0.69 mW against 16.16 mW) | make idle-power |
-| SLVT share of cells | at most 25% | 0% (19,387 LVT of 209,755 cells, flat) | make cell-share |
+| SLVT share of cells | at most 25% | 0% (19,386 LVT of 209,747 cells, flat) | make cell-share |
 | starting utilization of the partition | 52% | 52.1% (56.1% routed) | make floorplan-figures |
 | channels between partitions | at most 12 um | 10.008 um, no rows | make floorplan-figures |
 | static IR drop per rail | 0.5% partition, 2.5% top | 0.17% partition; 2.31% top (VDD; 2.20% VSS) | signoff ir |
@@ -35,6 +35,7 @@ Figures come from the release run (runs/release.rst). Its build folder started e
 | scan shift through every chain | every chain | all twelve chains (two in ctt_chan alone, ten at the block pins) shift with the traced length and polarity | make scan-shift |
 | four-state reset simulation | no unknown control output | pass | make reset-x |
 | power on the workload, TT | (recorded) | ctt_chan 27.80 mW; ctt_top 126.2 mW | signoff power |
+| timing models against flat timing at the ports | within 10 ps (own tolerance) | without derates: setup, hold and latest output within 0.4 ps, earliest output 31.3 ps late (miss); with derates: setup up to 68.7 ps and hold 40.1 ps early (miss) | make view-check |
 
 Figures that rest on the memories' typical-only views are estimates.
 
@@ -42,11 +43,8 @@ Figures that rest on the memories' typical-only views are estimates.
 
 Each miss below stands in signoff/pending with its figure and cause.
 
-- Flat timing, hold at FF: -0.7 ps on four endpoints of u_chan0's clk_half (h0_treq_desc into u_allocator), in func and shift; u_chan1 +0.7, u_chan2 +1.7, u_chan3 +6.1 ps. Sign-off on the partition's views reads the top's hold at +8.1 ps, since the views carry no on-chip variation, and the top's hold ECO works on the views. The next step is a hold list for the top taken from flat timing.
-- Skew across the block on clk_half: 105.1 ps at SS against 100, between the partitions' latest clk_half register and an early top register; the top's own clk_half registers spread over 68.6 ps after routing. Every crossing between top and partition clock domains meets the limit (88.8 ps at worst).
-- The timing models carry no on-chip variation and no earliest clock-to-output arc; against flat timing with derates they read setup up to 72.8 ps and hold up to 32.7 ps early (`make view-check` on the earlier ctt_top_final hand-off, not yet run on the release layouts). doc/integration.rst gives the margins a chip team adds.
-- The partition meets setup at SS by 1.0 ps (treq_phase output), since the second ECO's setup repair stopped on a net whose global route missed a pin (RSZ-0074, runs/ctt_chan_rebuild.rst). It passes, but with no margin.
-- `signoff run --release`, `make handoff` and `make view-check` were not run on the release layouts.
+- The timing models carry no on-chip variation and no earliest clock-to-output arc, so against flat timing with derates they read setup up to 68.7 ps and hold up to 40.1 ps early at the top at SS, and the earliest output up to 31.3 ps late (33.1 ps at the partition). Without derates they agree within 0.4 ps. doc/integration.rst gives the margins a chip team adds.
+- Weaknesses that pass: the partition meets setup at SS by 1.0 ps (treq_phase output), since its second ECO's setup repair stopped on a net whose global route missed a pin (RSZ-0074, runs/ctt_chan_rebuild.rst); flat hold at FF keeps 4.2 ps, and the block's clk_half skew 5.6 ps, of margin.
 - Surviving mutants (runs/mutants.rst): ctt_chan 12 (the wheel RAM's write enable, out of reach while the check starts the RAM at all ones), with 3, 13, 21 and 109 equivalent at the ports and 28 proved equivalent by the check itself; ctt_top 27 survives and 21 is equivalent.
 
 ## Tools
@@ -68,7 +66,7 @@ runs `make ci` (scripts/ci_checks.sh): three groups side by side at pinned threa
 | make chan-eco, chan-final, chan-gds | two ECO rounds on the routed database (flow/ctt_chan/eco.tcl and eco_timing.tcl: slew, setup and hold on the flow's extraction, clock gate enables on their ports' first buffers, rerouting of the changed nets only), fill, and the partition's GDS |
 | make chan-views | the partition's LEF and its Liberty at the slow, typical and fast corners in func and shift, each corner and mode in a session of its own |
 | make top-synth, top-floorplan, top-gpl, top-place, top-cts, top-route | the top, stage by stage, in build/ctt_top, on the partition's views |
-| make top-eco, top-final, top-gds | hold ECO on the routed top (flow/ctt_top/eco.tcl: hold listed on extracted parasitics at the fast corner alone, delay cells where setup allows, rerouting of the changed nets), fill, and the block's GDS with the partition's layout in its four places |
+| make top-eco, top-final, top-gds | ECO on the routed top (flow/ctt_top/eco.tcl): the clock trunk balanced across the hierarchy at SS by threshold-voltage and size swaps, hold listed at FF on the partition's views and across the hierarchy in both modes, delay cells where setup allows, rerouting of the changed nets; then fill, and the block's GDS with the partition's layout in its four places |
 | make signoff | both levels from the checkout to GDS, `signoff run` at each level, and the checks below (hours); SIGNOFF_RECORD=1 renews runs/signoff.csv |
 | make flat-timing, clock-report, chan-clock-report | flat timing of the top with the four partitions, both modes at SS and FF; insertion, skew and crossing-register arrivals for the block and for the partition alone |
 | make idle-power, scan-shift, cell-share, floorplan-figures, reset-x | idle power against the workload's, a shift through every chain, the SLVT share, utilization and channel widths, the four-state reset simulation |
