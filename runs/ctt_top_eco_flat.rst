@@ -6,7 +6,7 @@ Two of the project's own checks missed on the release run's layouts (commit 48ef
 Hold at FF across the hierarchy
 -------------------------------
 
-Cause. The top's hold ECO listed hold on the partition's timing views, and sign-off at the top reads the same views. The views carry no on-chip variation (doc/integration.rst, Agreement with flat timing), so a path from a host port into a partition register keeps less hold there than on the views show. On the release layouts, flat timing (``make flat-timing``) read::
+Cause. The top's hold ECO listed hold on the partition's timing views, and sign-off at the top reads the same views. The views carry no on-chip variation (doc/integration.rst, Agreement with flat timing), so a path from a host port into a partition register keeps less hold in flat timing than the views show. On the release layouts, flat timing (``make flat-timing``) read::
 
    flat_timing        flat func FF hold u_chan0/clk_half                   -0.7       >= 0.0  FAIL
    Startpoint: h0_treq_desc[6] (input port clocked by clk_half)
@@ -14,7 +14,7 @@ Cause. The top's hold ECO listed hold on the partition's timing views, and sign-
 
 while sign-off's top run read the top's hold at +8.1 ps.
 
-Fix. flow/ctt_top/eco_flat_hold_list.tcl times the top across the hierarchy in the ECO itself: the top's netlist and SPEF of the stage, with the routed partition's netlist (flow/ctt_top/eco_chan_netlist.tcl, written without fill, decap and taps) and SPEF in each of its four places, in func and in shift at FF, through the same session script as flat timing (scripts/timing_session.tcl). Each endpoint under 3 ps is mapped to the pin where the delay can go: the endpoint itself at the top, else the partition pin where its path last enters the partition. The list joins the one taken on the views (8 ps margin), and each pin gets the larger shortfall. On the release layouts the list named u_chan0/treq_desc[6] with 3.7 ps and 21 further partition pins. The flow's extraction and sign-off's gave the same flat figures there (-0.7 ps at the same endpoint, every group equal), so 3 ps covers no extraction difference, only the rounding of the delay steps.
+Fix. flow/ctt_top/eco_flat_hold_list.tcl times the top across the hierarchy in the ECO itself: the top's netlist and SPEF of the stage, with the routed partition's netlist (flow/ctt_top/eco_chan_netlist.tcl, written without fill, decap and taps) and SPEF in each of its four places, in func and in shift at FF, through the same session script as flat timing (scripts/timing_session.tcl). Each endpoint under 3 ps is mapped to the pin where the delay can go: the endpoint itself at the top, else the partition pin where its path last enters the partition. The list joins the one taken on the views (8 ps margin), and each pin gets the larger shortfall. Tried on the release run's final layouts in func at FF, the list named 22 partition pins, u_chan0/treq_desc[6] with the largest shortfall (3.7 ps). There the flow's extraction and sign-off's gave the same flat figures in func at FF (-0.7 ps at the same endpoint, every group equal), so the 3 ps margin covers no extraction difference, only the rounding of the delay steps; the other corner and mode were not compared.
 
 Clock skew across the block
 ---------------------------
