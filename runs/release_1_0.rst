@@ -96,6 +96,21 @@ Own checks on the same layouts
 
 Shift mode gives the same clock figures as func at SS. runs/clock_crossings.rst gives every crossing class.
 
+Idle power
+----------
+
+``make idle-power`` (scripts/idle_power.sh) on the partition's routed database at the slow corner, with the activity of u_chan0 from RTL runs of the testbench: the idle window is 1,630.0 to 6,630.2 ns of +test=idle (link up, no tags outstanding, the wheel running), the workload window 1,912.4 to 13,677.4 ns of +test=workload (the sustained workload). Each run sets the activity of 7,473 of the partition's 46,042 nets (16.2%): the outputs of all 7,211 registers (29 of them toggle in the idle window, 2,262 in the workload window), the 3 clock gates, 258 input bits and clk_root; the timer propagates the rest.
+
+::
+
+   mW                  idle  workload
+   sequential        0.0996    6.0700
+   combinational     0.3640    3.8700
+   clock             0.2240    6.2200
+   standard cells    0.6876   16.1600
+   macro             0.9590    6.7300
+   idle standard-cell power is 4.25% of the workload's (at most 15%); memories are left out
+
 Hand-off
 --------
 
