@@ -129,7 +129,12 @@ Hand-off
 
 Shift gives the same figures as func; FF gives about half of each difference. doc/integration.rst has the full table.
 
+CI
+--
+
+``bash .ci/run`` in a clean clone of 04e5208, with an empty HOME and no flow variables set, passed 10 of 10 steps in 1,223 s, while the top's ``signoff run --release`` ran its DRC beside it. Later commits change only documents and records.
+
 Not run
 -------
 
-The CI command was not run again on this commit in a clean clone; the commits since the last dry run (48efcc7, 10 of 10 steps in 18.5 minutes) change the top's ECO scripts (which CI does not run), the signature script (whose output CI writes into an empty build folder, where only the naming of files changed) and documents. Power in shift mode is not measured.
+Power in shift mode is not measured.

@@ -55,7 +55,7 @@ The installed `signoff` command is the project's sign-off and is required. So ar
 
     bash .ci/run
 
-runs `make ci` (scripts/ci_checks.sh): three groups side by side at pinned thread counts. The function group runs lock, design, bench, coverage and mutants of the top (6 threads). The partition group runs the partition's lock, design and bench, then the partition through global placement and scan stitch with its floorplan checks and their self-test, and the early constraint checks (4 threads). The third group runs the four-state reset simulation and its self-test, the top's synthesis and its early constraint checks (2 threads). In a clean clone of commit 48efcc7 with an empty HOME and no flow variables set, it passed (10 of 10 steps) in 18.5 minutes on this 15-core machine while flat timing ran beside it. Memory is its limit: the top's mutant runs take most of it, and with the partition's placement beside them (in an earlier dry run) 45 GB of the machine's 47 were in use.
+runs `make ci` (scripts/ci_checks.sh): three groups side by side at pinned thread counts. The function group runs lock, design, bench, coverage and mutants of the top (6 threads). The partition group runs the partition's lock, design and bench, then the partition through global placement and scan stitch with its floorplan checks and their self-test, and the early constraint checks (4 threads). The third group runs the four-state reset simulation and its self-test, the top's synthesis and its early constraint checks (2 threads). In a clean clone of commit 04e5208 with an empty HOME and no flow variables set, it passed (10 of 10 steps) in 20.4 minutes on this 15-core machine while the top's `signoff run --release` ran its DRC beside it (18.5 minutes for 48efcc7 beside flat timing). Memory is its limit: the top's mutant runs take most of it, and with the partition's placement beside them (in an earlier dry run) 45 GB of the machine's 47 were in use.
 
 ## Build
 
