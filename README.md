@@ -41,9 +41,9 @@ Figures that rest on the memories' typical-only views are estimates.
 
 ## Open
 
-Each miss below stands in signoff/pending with its figure and cause.
+The one miss stands in signoff/pending with its figure and cause; the weaknesses that pass and the surviving mutants follow it.
 
-- The timing models carry no on-chip variation and no earliest clock-to-output arc, so against flat timing with derates they read setup up to 68.7 ps and hold up to 40.1 ps early at the top at SS, and the earliest output up to 31.3 ps late (33.1 ps at the partition). Without derates they agree within 0.4 ps. doc/integration.rst gives the margins a chip team adds.
+- The timing models carry no on-chip variation and no earliest clock-to-output arc, so against flat timing with derates they read setup up to 68.7 ps and hold up to 40.1 ps early at the top at SS, and the earliest output up to 31.3 ps late (33.1 ps at the partition). Without derates setup, hold and the latest output agree within 0.4 ps. doc/integration.rst gives the margins a chip team adds.
 - Weaknesses that pass: the partition meets setup at SS by 1.0 ps (treq_phase output), since its second ECO's setup repair stopped on a net whose global route missed a pin (RSZ-0074, runs/ctt_chan_rebuild.rst); flat hold at FF keeps 4.2 ps, and the block's clk_half skew 5.6 ps, of margin.
 - Surviving mutants (runs/mutants.rst): ctt_chan 12 (the wheel RAM's write enable, out of reach while the check starts the RAM at all ones), with 3, 13, 21 and 109 equivalent at the ports and 28 proved equivalent by the check itself; ctt_top 27 survives and 21 is equivalent.
 
