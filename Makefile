@@ -10,6 +10,8 @@ SIGNOFF_RECORD ?= 0
 all: ci
 
 -include flow/flow.mk flow/top.mk flow/own_checks.mk flow/timing_checks.mk
+# Release 1.1: the ECO stages on release 1.0's databases, and its own tests
+-include flow/release.mk flow/release_chan.mk flow/release_top.mk flow/tests_1_1.mk
 
 # Checks that run on every landing
 ci:

@@ -405,13 +405,18 @@ The slave has a 16-bit address and 32-bit data: s_axi_awvalid, s_axi_awready, s_
      - RW
      - see below
      - [19:0] timeout in ticks for code C
+   * - 0x0080 + 4N
+     - EXPIRY_COUNT_N
+     - RO
+     - 0
+     - [15:0] expiry events (code 1) of host N taken into the log, saturating at 0xFFFF
    * - 0x1000 + 4W
      - FUNCTION_W (W = 0 to 255)
      - RW
      - 0
      - [4K+3:4K] timeout code of function 8W + K, K = 0 to 7
 
-Unused bits read 0. Address 0x007C (code 15) is not mapped, since code 1111 means that the function's timeouts are disabled. TICK_DIVIDER and QUARANTINE reach the partitions within 4 clk_half cycles of the write's response, and apply from the next tick.
+Unused bits read 0. Address 0x007C (code 15) is not mapped, since code 1111 means that the function's timeouts are disabled. EXPIRY_COUNT_N counts in the same clk_half cycle as EVENT_COUNT_N, so after an expiry event of host N is taken into the log both registers read one more, or EXPIRY_COUNT_N stays at 0xFFFF. A host reset clears neither. TICK_DIVIDER and QUARANTINE reach the partitions within 4 clk_half cycles of the write's response, and apply from the next tick.
 
 Timeout reset values, in ticks of 25 us, are chosen inside the PCIe Completion Timeout ranges:
 

@@ -24,13 +24,15 @@ fail() {
 
 # The bench as signoff builds it, inside a wrapper that dumps u_chan0
 platform="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog"
-files=$(python3 -c 'import json; d = json.load(open("designs/ctt_top.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+design="${DESIGN_JSON:-designs/ctt_top.json}"
+files=$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' "$design")
+includes=$(python3 -c 'import json, sys; print(" ".join("-I" + folder for folder in json.load(open(sys.argv[1]))["bench"]["inc"]))' "$design")
 for ram in fakeram_256x64 fakeram7_256x32; do
   sed -e '/^ *specify/,/^ *endspecify/d' -e 's/<= (wd_in) | (mem\[addr_in\]);/<= wd_in;/' \
     "$platform/$ram.v" > "$out/$ram.v"
 done
 timeout 1200 verilator --binary --timing --trace --trace-max-array 4096 --trace-max-width 4096 -j 3 \
-  -Wno-fatal -Wno-lint -Wno-style -Itb --top-module ctt_power_tb --Mdir "$out/obj" -o sim \
+  -Wno-fatal -Wno-lint -Wno-style $includes --top-module ctt_power_tb --Mdir "$out/obj" -o sim \
   tests/scan_shift/asap7_seq.v "$out/fakeram_256x64.v" "$out/fakeram7_256x32.v" rtl/fakeregfile_128x64.sv \
   $files tests/idle_power/ctt_power_tb.sv > "$out/build.log" 2>&1 || fail "the bench did not build (see $out/build.log)"
 

@@ -7,7 +7,9 @@ out=build/reset_x
 mkdir -p "$out"
 rm -f "$out/sim" "$out/sim.log"
 platform="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog"
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("designs/ctt_top.json"))["files"]))')
+# DESIGN_JSON names a release's sources (default: the checkout's own)
+design="${DESIGN_JSON:-designs/ctt_top.json}"
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 
 # Run-time copies of the kit's SRAM models: Icarus can't read their specify
 # blocks, and their writes OR into the old word
