@@ -8,7 +8,7 @@ RELEASE_1_1_SOURCES ?= build/1.1
 CHAN_1_1_BUILD ?= build/ctt_chan_1_1
 CHAN_1_1_VIEWS ?= build/chan_views_1_1
 TOP_1_1_BUILD ?= build/ctt_top_1_1
-release_1_1_patches = eco/1.1/rtl.patch $(wildcard eco/1.1/tb.patch)
+release_1_1_patches = eco/1.1/rtl.patch eco/1.1/tb.patch
 
 .PHONY: release-1.1-sources top-1.1-synth top-1.1-spares top-1.1-eco top-1.1-final top-1.1-gds release-1.1
 
