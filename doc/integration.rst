@@ -18,7 +18,7 @@ ctt_top is a hard block of 497.45 x 198.99 um with one clock pin. It holds four 
      - abstracts of both levels
      - write_abstract_lef on the final databases
    * - lib
-     - timing models of both levels in func and shift at SS, TT and FF
+     - timing models of both levels in func and shift at SS, TT and FF, a max and a min library each, with the constraints' derates inside
      - write_timing_model, one session each, on the sign-off netlists and SPEF
    * - netlist
      - gate-level netlists with stitched scan chains, for timing (.v) and with supply connections (.pg.v)
@@ -244,30 +244,86 @@ sdc/ holds the constraints of both levels as they were built and signed off, wit
 Timing views
 ------------
 
-lib/ctt_top_MODE_CORNER.lib is the block's timing model for each mode (func, shift) and corner (SS at 0.63 V and 100 C, TT, FF), and lib/ctt_chan_MODE_CORNER.lib the partition's. Each is written by OpenSTA's write_timing_model in a session of its own, on the sign-off netlists and the SPEF of its corner, from the level's constraints without drivers and loads (flow/handoff/timing_model.tcl). A model relates every arc to its clock pin, so the generated clocks are dropped before it is written and clk_root reaches their registers through the gates with its full latency. The model then holds:
+The block's timing model comes as a pair of Liberty libraries for each mode (func, shift) and corner (SS at 0.63 V and 100 C, TT, FF), and the partition's likewise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - library
+     - read with
+     - clock-to-output arc
+   * - lib/ctt_top_MODE_CORNER_max.lib
+     - ctt_top_MODE_CORNER_max
+     - read_liberty -max
+     - latest path, late derate
+   * - lib/ctt_top_MODE_CORNER_min.lib
+     - ctt_top_MODE_CORNER_min
+     - read_liberty -min
+     - earliest path, early derate
+   * - lib/ctt_chan_MODE_CORNER_max.lib, _min.lib
+     - ctt_chan_MODE_CORNER_max, _min
+     - as for ctt_top
+     - as for ctt_top
+
+Both libraries of a pair hold the same cell (ctt_top or ctt_chan) with the same pins and the same setup, hold and clock tree arcs, and they differ only in the clock-to-output arcs. The timer takes setup checks and the latest output edge from the max library, and hold checks and the earliest output edge from the min library. In OpenSTA, for example::
+
+   read_liberty -max lib/ctt_top_func_SS_max.lib
+   read_liberty -min lib/ctt_top_func_SS_min.lib
+
+Each pair holds:
 
 - a setup and a hold arc from clk_root at every input that reaches a register, and a clock-to-output arc at every output driven from one, each with the clock's insertion delay inside,
 - the clock tree's earliest and latest latency at clk_root (min_clock_tree_path, max_clock_tree_path),
 - the pin capacitance of every input, and VDD and VSS as supply pins.
 
-A chip team using the model must add three things of its own:
+The constraints' on-chip variation is inside every arc: 5% on cells and nets, and 10% on the memories that each level's constraints name. The derates are applied the way a flat analysis applies them:
 
-- Two clk_root cycles, with the hold check on the launch edge, on every path to or from a clk_half port (tag requests, AXI, event stream), as ctt_top.func.sdc does for the partitions' clk_half pins. The model knows only clk_root, and these ports change and are sampled at every second edge (see Phase outputs).
-- Its own on-chip variation. The model writer leaves the constraints' 5% derate out, so the arcs are nominal. A derate on the block's instance scales the clock-to-output and clock tree arcs, but not the setup and hold values.
-- A hold margin at the block's outputs. The model has one clock-to-output arc per output, the latest path's, so it reads the earliest output edge too late.
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - data path
+     - clock path inside the block
+   * - setup
+     - late (1.05)
+     - early (0.95)
+   * - hold
+     - early (0.95)
+     - late (1.05)
+   * - clock-to-output, max library
+     - late (1.05)
+     - late (1.05)
+   * - clock-to-output, min library
+     - early (0.95)
+     - early (0.95)
+   * - min_clock_tree_path, max_clock_tree_path
+     -
+     - early (0.95), late (1.05)
+
+The clock-to-output tables carry the derate of the output driver's delay into the chip's load as well, taken at the block's own net load and at 46 fF on every output, and interpolated between them (extrapolated above 46 fF).
+
+A chip team using the models must do two things of its own:
+
+- Put no derate on the block's instance, for example ``set_timing_derate -early 1.0 -cell_delay`` and ``set_timing_derate -late 1.0 -cell_delay`` on it after its own derates. Its derates on the nets to and from the block stay. A derate on the instance would count the block's variation twice, 5% of every clock-to-output delay (up to 40 ps at SS).
+- Allow two clk_root cycles, with the hold check on the launch edge, on every path to or from a clk_half port (tag requests, AXI, event stream), as ctt_top.func.sdc does for the partitions' clk_half pins. The models know only clk_root, and these ports change and are sampled at every second edge (see Phase outputs).
+
+The setup and hold uncertainty that the models of release 1.0 asked for (75 and 45 ps at SS, 45 and 25 ps at FF) and the hold margin at the block's outputs (35 ps at SS, 20 ps at FF) are no longer needed.
+
+flow/handoff/timing_model.tcl writes a pair in one session on the sign-off netlists and the SPEF of its corner, from the level's constraints without port delays, drivers and loads. A model relates every arc to its clock pin, so the generated clocks are dropped before it is written and clk_root reaches their registers through the gates with its full latency. OpenSTA's write_timing_model writes the nominal tables. It sets the constraints' derates aside while it writes and keeps only the latest path of each output. The same session then times every port with 0 ps port delays, with the constraints' derates and without, and moves each table of the written model by the difference at its port and edge. The earliest output arc is the latest one moved to the earliest edge, since both leave through the same output driver.
 
 The models carry no power, leakage or design rule limits (maximum transition and capacitance at the pins). The power figures are under Power, and the constraints' 4 fF load and BUFx2 driver stand for the limits the block was closed with.
 
-Arcs whose paths start or end at an SRAM macro rest on the kit's typical-only memory views and are estimates. The constraints derate the memories by 10% early and late, but like every derate that one is not in the models. The comment line of every model says so.
+Arcs whose paths start or end at an SRAM macro rest on the kit's typical-only memory views and are estimates, with the constraints' 10% memory derate inside. The comment line of every model says which derates it holds and how it is read.
 
 In func, scan_out has no arc, and test_mode and scan_en are constants. The shift models time the chains from scan_in to scan_out at 200 MHz.
 
 Agreement with flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make view-check`` times every port of a level twice, flat on the routed netlists with SPEF and the level's generated clocks (scripts/view_check.tcl, SIDE=flat), and on the model alone under a wrapper (SIDE=view), with the same clock pin, port delays of 0 ps, 4 fF loads and no drivers. From each port's worst slack it derives the arc of the model's own kind and compares them per class. A class fails where any port differs by more than 10 ps, or is timed on one side only. It does so twice, without derates on either side (how far the model follows the netlist), and with the constraints' derates on the flat side and the same derates on the model's instance (what a chip team sees). ``make view-check-selftest`` gives it the partition's FF model as its SS model, and the check must fail the nominal setup class, which the right model passes.
+``make view-check`` times every port of a level flat on the routed netlists with SPEF and the level's generated clocks (scripts/view_check.tcl, SIDE=flat), with the constraints' derates and without. It then times the models alone under a wrapper (SIDE=view), with the same clock pin, port delays of 0 ps, 4 fF loads and no drivers. The hand-off pair is read as the max and the min library and timed with the derates on the design around it and 1.0 on its own instance, as a chip team loads it. A nominal pair, written by the same session without derates, is timed without derates, to show how far the models follow the netlist. It is kept with the hand-off's work files and is not handed off. From each port's worst slack the check derives the arc of the model's own kind and compares them per class. A class fails where any port differs by more than 10 ps, or is timed on one side only. ``make view-check-selftest`` gives the check two wrong pairs for the partition in func at SS, and it must fail both: the FF pair as the nominal pair fails the nominal setup class (by 261.0 ps), and the nominal pair as the hand-off pair, which is what the models of release 1.0 were, fails the derated setup class (by 58.5 ps).
 
-The table gives the worst difference (model minus flat, ps) of each class over all ports, from ``make view-check`` on the hand-off of release 1.0. func and shift give the same figures, since the worst ports are the same.
+The table gives the worst difference (model minus flat, ps) of each class over all ports, from ``make view-check`` on the routed databases and sign-off outputs of release 1.0 with the models described here (run record Timing models with on-chip variation inside). func and shift give the same figures to within 0.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -285,45 +341,40 @@ The table gives the worst difference (model minus flat, ps) of each class over a
      - 0.0
      - 0.0
      - -0.3
-     - +31.3
-     - -68.7
-     - -40.1
-     - -0.3
-     - +29.7
+     - -0.2
+     - 0.0
+     - 0.0
+     - -0.4
+     - -0.2
    * - ctt_top, FF
      - 0.0
      - 0.0
      - -0.3
-     - +15.2
-     - -41.7
-     - -24.7
+     - -0.2
+     - 0.0
+     - 0.0
      - -0.3
-     - +14.4
+     - -0.2
    * - ctt_chan, SS
      - 0.0
      - 0.0
      - -0.4
-     - +33.1
-     - -58.5
-     - -23.6
      - -0.4
-     - +31.4
+     - 0.0
+     - 0.0
+     - -0.4
+     - -0.4
    * - ctt_chan, FF
      - 0.0
      - 0.0
      - -0.4
-     - +17.0
-     - -35.2
-     - -13.4
      - -0.4
-     - +16.2
+     - 0.0
+     - 0.0
+     - -0.4
+     - -0.3
 
-Without derates the models follow the netlists to within 0.4 ps for every setup, hold and latest output arc, in both modes, so the generated clocks, the gates held open in shift and the parasitics all reach the models. Two classes fail, for causes in the model writer rather than in the design:
-
-- With derates, setup and hold read early, up to 68.7 ps at h2_treq_valid for setup and 40.1 ps at scan_in[9] for hold (ctt_top at SS), because the on-chip variation of the data and clock paths inside the block is not in the model. The difference is about 5% of the data delay plus the clock insertion at each port. A chip team can cover it with 75 ps of setup and 45 ps of hold uncertainty at SS (45 and 25 ps at FF) on the paths to the block's inputs.
-- The earliest output edge reads up to 31.3 ps late at SS (15.2 ps at FF), since the model keeps only the latest path of each output. A chip team should take 35 ps at SS (20 ps at FF) off the block's clock-to-output for hold at the receivers.
-
-Both stand in signoff/pending under view_check.
+Every class passes in both modes at SS and FF. The TT models are written the same way but not checked. The check loads every output with 4 fF only. At 23 fF, in one run of the check on the partition in func at SS outside ``make view-check``, the outputs agreed to within 2.0 ps with derates and 1.9 ps without.
 
 Power
 -----

@@ -79,20 +79,32 @@ $(HANDOFF_WORK)/seq/%/stamp: scripts/icg_liberty.sh
 	@touch $@
 
 # Constraints for the Liberty models: no port drivers or loads, which the
-# model would count into every arc. The top's multicycles name the
-# partitions' pins, which are no endpoints in a flat netlist and bear on no
-# port arc.
+# model would count into every arc, and no port delays, which the model
+# session sets to 0 ps for its port figures. The reset inputs lose their
+# maximum delay, which would stand in for the setup check at their first
+# register in those figures. The top's multicycles name the partitions' pins,
+# which are no endpoints in a flat netlist and bear on no port arc.
 $(HANDOFF_WORK)/%.views.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell\|^set_load\|^set_multicycle_path .*chan_half_' $< > $@
+	grep -v '^set_driving_cell\|^set_load\|^set_input_delay\|^set_output_delay\|^set_max_delay\|^set_multicycle_path .*chan_half_' $< > $@
 
-# Liberty models, one session each: $(call handoff_model,LEVEL,MODE,CORNER)
+# Liberty models, one session for each level, mode and corner: the hand-off
+# pair with the constraints' derates inside, a max library (setup, latest
+# output) and a min library (hold, earliest output), and the same pair
+# without derates for the view check
 handoff_netlists = $(CHAN_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/layout/final.v
+handoff_nominal = $(HANDOFF_WORK)/nominal_lib
+handoff_pair = $(1)/$(2)_max.lib $(1)/$(2)_min.lib
+
+# $(call handoff_model,LEVEL,MODE,CORNER)
 define handoff_model
-$(HANDOFF)/lib/$(1)_$(2)_$(3).lib: $(HANDOFF_WORK)/$(1).$(2).views.sdc $(HANDOFF_WORK)/seq/$(3)/stamp \
+$(call handoff_pair,$(HANDOFF)/lib,$(1)_$(2)_$(3)) $(call handoff_pair,$(handoff_nominal),$(1)_$(2)_$(3)) &: \
+    $(HANDOFF_WORK)/$(1).$(2).views.sdc $(HANDOFF_WORK)/seq/$(3)/stamp \
     $(handoff_netlists) $(CHAN_SIGNOFF)/parasitics/$(3).spef $(TOP_SIGNOFF)/parasitics/$(3).spef flow/handoff/timing_model.tcl
 	$$(call handoff_step,model_$(1)_$(2)_$(3),LEVEL=$(1) MODE=$(2) CORNER=$(3) VIEWS_SDC=$(HANDOFF_WORK)/$(1).$(2).views.sdc \
-	  SEQ_LIBS=$(HANDOFF_WORK)/seq/$(3) CHAN_OUT=$(CHAN_SIGNOFF) TOP_OUT=$(TOP_SIGNOFF) FLOW_HOME=$(FLOW_HOME) MODEL=$$@ \
+	  SEQ_LIBS=$(HANDOFF_WORK)/seq/$(3) CHAN_OUT=$(CHAN_SIGNOFF) TOP_OUT=$(TOP_SIGNOFF) FLOW_HOME=$(FLOW_HOME) \
+	  MAX_MODEL=$(HANDOFF)/lib/$(1)_$(2)_$(3)_max.lib MIN_MODEL=$(HANDOFF)/lib/$(1)_$(2)_$(3)_min.lib \
+	  NOMINAL_MAX_MODEL=$(handoff_nominal)/$(1)_$(2)_$(3)_max.lib NOMINAL_MIN_MODEL=$(handoff_nominal)/$(1)_$(2)_$(3)_min.lib \
 	  $(handoff_sta) flow/handoff/timing_model.tcl)
 endef
 $(foreach level,$(handoff_levels),$(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners), \
@@ -105,7 +117,7 @@ handoff_files = \
   $(foreach level,$(handoff_levels),$(HANDOFF)/netlist/$(level).v $(HANDOFF)/netlist/$(level).pg.v \
     $(foreach corner,$(handoff_corners),$(HANDOFF)/spef/$(level)_$(corner).spef) \
     $(foreach mode,$(handoff_modes),$(HANDOFF)/sdc/$(level).$(mode).sdc \
-      $(foreach corner,$(handoff_corners),$(HANDOFF)/lib/$(level)_$(mode)_$(corner).lib))) \
+      $(foreach corner,$(handoff_corners),$(call handoff_pair,$(HANDOFF)/lib,$(level)_$(mode)_$(corner))))) \
   $(HANDOFF)/doc/integration.rst $(HANDOFF)/doc/interface.rst
 
 $(HANDOFF)/doc/%.rst: doc/%.rst
@@ -125,10 +137,10 @@ $(handoff_checks)/gds.txt: $(HANDOFF)/gds/ctt_top.gds $(HANDOFF)/gds/ctt_chan.gd
 # Each level's constraints read on its netlist, and their resolved copies
 define handoff_sdc
 $(handoff_checks)/sdc_$(1).$(2).txt $(HANDOFF)/sdc/resolved/$(1).$(2).sdc &: constraints/$(1).$(2).sdc \
-    $(HANDOFF)/lib/ctt_chan_$(2)_SS.lib $(handoff_netlists) flow/handoff/sdc_check.tcl
+    $(HANDOFF)/lib/ctt_chan_$(2)_SS_max.lib $(handoff_netlists) flow/handoff/sdc_check.tcl
 	@mkdir -p $(HANDOFF)/sdc/resolved
 	$$(call handoff_step,sdc_$(1)_$(2),LEVEL=$(1) MODE=$(2) CHAN_OUT=$(CHAN_SIGNOFF) TOP_OUT=$(TOP_SIGNOFF) \
-	  CHAN_VIEW=$(HANDOFF)/lib/ctt_chan_$(2)_SS.lib FLOW_HOME=$(FLOW_HOME) OUT=$(handoff_checks) \
+	  CHAN_VIEW=$(HANDOFF)/lib/ctt_chan_$(2)_SS_max.lib FLOW_HOME=$(FLOW_HOME) OUT=$(handoff_checks) \
 	  RESOLVED=$(HANDOFF)/sdc/resolved/$(1).$(2).sdc $(handoff_sta) flow/handoff/sdc_check.tcl)
 endef
 $(foreach level,$(handoff_levels),$(foreach mode,$(handoff_modes),$(eval $(call handoff_sdc,$(level),$(mode)))))
@@ -156,44 +168,56 @@ VIEW_TOLERANCE ?= 10
 view_check_out = $(CHECKS)/view_check
 view_check_env = CHAN_OUT=$(CHAN_SIGNOFF) TOP_OUT=$(TOP_SIGNOFF) FLOW_HOME=$(FLOW_HOME) TOLERANCE=$(VIEW_TOLERANCE)
 
-# $(call view_check_session,LEVEL,MODE,CORNER,VIEW,OUT): one flat and one view session
+# $(call view_check_session,LEVEL,MODE,CORNER,MAX,MIN,NOMINAL_MAX,NOMINAL_MIN,OUT): one flat session, then
+# a view session with derates on the hand-off pair and one without on the
+# nominal pair. Every session that leaves no summary gets a failing one.
 define view_check_session
-mkdir -p $(5); \
-LEVEL=$(1) MODE=$(2) CORNER=$(3) SEQ_LIBS=$(HANDOFF_WORK)/seq/$(3) VIEW=$(4) OUT=$(5) $(view_check_env) SIDE=flat \
-  $(handoff_sta) scripts/view_check.tcl > $(5)/flat.log 2>&1 && \
-LEVEL=$(1) MODE=$(2) CORNER=$(3) SEQ_LIBS=$(HANDOFF_WORK)/seq/$(3) VIEW=$(4) OUT=$(5) $(view_check_env) SIDE=view \
-  $(handoff_sta) scripts/view_check.tcl > $(5)/view.log 2>&1
+mkdir -p $(8); verdict=0; \
+LEVEL=$(1) MODE=$(2) CORNER=$(3) SEQ_LIBS=$(HANDOFF_WORK)/seq/$(3) OUT=$(8) $(view_check_env) SIDE=flat \
+  $(handoff_sta) scripts/view_check.tcl > $(8)/flat.log 2>&1 || verdict=1; \
+if [ $$verdict = 0 ]; then \
+  LEVEL=$(1) MODE=$(2) CORNER=$(3) SEQ_LIBS=$(HANDOFF_WORK)/seq/$(3) OUT=$(8) $(view_check_env) SIDE=view CONDITION=derated \
+    VIEW_MAX=$(4) VIEW_MIN=$(5) $(handoff_sta) scripts/view_check.tcl > $(8)/view_derated.log 2>&1 || verdict=1; \
+  LEVEL=$(1) MODE=$(2) CORNER=$(3) SEQ_LIBS=$(HANDOFF_WORK)/seq/$(3) OUT=$(8) $(view_check_env) SIDE=view CONDITION=nominal \
+    VIEW_MAX=$(6) VIEW_MIN=$(7) $(handoff_sta) scripts/view_check.tcl > $(8)/view_nominal.log 2>&1 || verdict=1; \
+fi; \
+for session in flat view_derated view_nominal; do [ -s $(8)/summary.$$session.txt ] || \
+  echo "view_check   $(1) $(2) $(3) $$session stopped without a verdict, see $(8)  FAIL" > $(8)/summary.$$session.txt; done; \
+[ $$verdict = 0 ]
 endef
 
-view_check_views = $(foreach level,$(VIEW_CHECK_LEVELS),$(foreach mode,$(VIEW_CHECK_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS), \
-  $(HANDOFF)/lib/$(level)_$(mode)_$(corner).lib)))
+view_check_pairs = $(foreach level,$(VIEW_CHECK_LEVELS),$(foreach mode,$(VIEW_CHECK_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS), \
+  $(call handoff_pair,$(HANDOFF)/lib,$(level)_$(mode)_$(corner)) $(call handoff_pair,$(handoff_nominal),$(level)_$(mode)_$(corner)))))
 
 .PHONY: view-check view-check-selftest
-view-check: $(view_check_views) $(foreach corner,$(VIEW_CHECK_CORNERS),$(HANDOFF_WORK)/seq/$(corner)/stamp)
+view-check: $(view_check_pairs) $(foreach corner,$(VIEW_CHECK_CORNERS),$(HANDOFF_WORK)/seq/$(corner)/stamp)
 	@rm -rf $(view_check_out); mkdir -p $(view_check_out); status=0; \
 	for level in $(VIEW_CHECK_LEVELS); do for mode in $(VIEW_CHECK_MODES); do for corner in $(VIEW_CHECK_CORNERS); do \
 	  out=$(view_check_out)/$$level.$$mode.$$corner; start=$$(date +%s); echo "== view check $$level $$mode $$corner"; \
-	  if ! { $(call view_check_session,$$level,$$mode,$$corner,$(HANDOFF)/lib/$${level}_$${mode}_$${corner}.lib,$$out); }; then \
+	  name=$${level}_$${mode}_$${corner}; \
+	  if ! { $(call view_check_session,$$level,$$mode,$$corner,$(HANDOFF)/lib/$${name}_max.lib,$(HANDOFF)/lib/$${name}_min.lib,$(handoff_nominal)/$${name}_max.lib,$(handoff_nominal)/$${name}_min.lib,$$out); }; then \
 	    status=1; \
-	    grep -q FAIL $$out/summary.view.txt 2>/dev/null || grep -q FAIL $$out/summary.flat.txt 2>/dev/null || \
-	      echo "view_check   $$level $$mode $$corner stopped without a verdict, see $$out  FAIL" > $$out/summary.view.txt; \
 	  fi; \
 	  echo "== view check $$level $$mode $$corner: $$(( $$(date +%s) - start )) s"; \
-	  cat $$out/summary.*.txt >> $(view_check_out)/summary.txt 2>/dev/null || \
-	    { status=1; echo "view_check   $$level $$mode $$corner left no summary  FAIL" >> $(view_check_out)/summary.txt; }; \
+	  cat $$out/summary.flat.txt $$out/summary.view_derated.txt $$out/summary.view_nominal.txt >> $(view_check_out)/summary.txt || status=1; \
 	done; done; done; \
 	cat $(view_check_out)/summary.txt; exit $$status
 
-# A wrong view, the partition's fast model given as its slow one, must fail
-# the nominal setup class, which the right view passes
+# Two wrong pairs for the partition in func at SS must fail: its FF pair as
+# the nominal one fails the nominal setup class, and its nominal pair as the
+# hand-off one, as the models of release 1.0 were, the derated setup class.
+# The right pairs pass both.
 view_check_selftest = $(CHECKS)/view_check_selftest
-view-check-selftest: $(HANDOFF)/lib/ctt_chan_func_FF.lib $(HANDOFF_WORK)/seq/SS/stamp
+view-check-selftest: $(call handoff_pair,$(handoff_nominal),ctt_chan_func_FF) $(call handoff_pair,$(handoff_nominal),ctt_chan_func_SS) \
+    $(HANDOFF_WORK)/seq/SS/stamp
 	@rm -rf $(view_check_selftest)
-	@if { $(call view_check_session,ctt_chan,func,SS,$(HANDOFF)/lib/ctt_chan_func_FF.lib,$(view_check_selftest)); }; then \
-	  echo "the view check passed the fast model as the slow one"; exit 1; fi
-	@grep "nominal input to register setup .*FAIL" $(view_check_selftest)/summary.view.txt || \
-	  { echo "the view check did not fail the nominal setup class"; cat $(view_check_selftest)/summary.*.txt; exit 1; }
-	@echo "the view check failed the fast model given as the slow one, as it must"
+	@if { $(call view_check_session,ctt_chan,func,SS,$(handoff_nominal)/ctt_chan_func_SS_max.lib,$(handoff_nominal)/ctt_chan_func_SS_min.lib,$(handoff_nominal)/ctt_chan_func_FF_max.lib,$(handoff_nominal)/ctt_chan_func_FF_min.lib,$(view_check_selftest)); }; then \
+	  echo "the view check passed both wrong pairs"; exit 1; fi
+	@grep "nominal input to register setup .*FAIL" $(view_check_selftest)/summary.view_nominal.txt || \
+	  { echo "the view check did not fail the nominal setup class on the FF pair"; cat $(view_check_selftest)/summary.*.txt; exit 1; }
+	@grep "derated input to register setup .*FAIL" $(view_check_selftest)/summary.view_derated.txt || \
+	  { echo "the view check did not fail the derated setup class on the nominal pair"; cat $(view_check_selftest)/summary.*.txt; exit 1; }
+	@echo "the view check failed the FF pair given as the SS one and the pair without derates given as the hand-off one, as it must"
 
 # The block's GDS against a partition layout with one shape taken out must
 # fail the merged-GDS check

@@ -1,20 +1,24 @@
-# Port timing of a level's Liberty view against flat timing of its routed
+# Port timing of a level's Liberty views against flat timing of its routed
 # netlists: sta -no_init -exit scripts/view_check.tcl with LEVEL, SIDE (flat
 # or view), MODE, CORNER, CHAN_OUT, TOP_OUT, SEQ_LIBS, FLOW_HOME and OUT in
-# the environment, VIEW (the model) for the view side, TOLERANCE in ps
-# (default 10). The flat side writes OUT/flat.txt, and the view side
-# compares against it.
+# the environment, and TOLERANCE in ps (default 10). The flat side writes
+# OUT/flat.txt with and without derates. The view side compares one
+# CONDITION (derated or nominal) against it, with the model pair VIEW_MAX and
+# VIEW_MIN read as the max and the min library.
 
 set level $::env(LEVEL)
 set side $::env(SIDE)
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set out $::env(OUT)
+set view_condition [expr {$side eq "view" ? $::env(CONDITION) : "both"}]
+set session [expr {$side eq "view" ? "view_$view_condition" : "flat"}]
 set tolerance [expr {[info exists ::env(TOLERANCE)] ? double($::env(TOLERANCE)) : 10.0}]
 file mkdir $out
 
-if {$level ni {ctt_chan ctt_top} || $side ni {flat view} || $mode ni {func shift} || $corner ni {SS TT FF}} {
-  error "LEVEL must be ctt_chan or ctt_top, SIDE flat or view, MODE func or shift, CORNER SS, TT or FF"
+if {$level ni {ctt_chan ctt_top} || $side ni {flat view} || $mode ni {func shift} || $corner ni {SS TT FF}
+    || $view_condition ni {both derated nominal}} {
+  error "LEVEL must be ctt_chan or ctt_top, SIDE flat or view, MODE func or shift, CORNER SS, TT or FF, CONDITION derated or nominal"
 }
 
 set summary_lines {}
@@ -29,8 +33,8 @@ proc figure {label value limit verdict} {
 }
 
 proc finish {} {
-  global summary_lines out side
-  set file [open $out/summary.$side.txt w]
+  global summary_lines out session
+  set file [open $out/summary.$session.txt w]
   puts $file [join $summary_lines \n]
   close $file
   puts [join $summary_lines \n]
@@ -59,7 +63,7 @@ if {$side eq "flat"} {
     lappend inputs $::env(SEQ_LIBS)/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
   }
 } else {
-  lappend inputs $::env(VIEW) $out/flat.txt
+  lappend inputs $::env(VIEW_MAX) $::env(VIEW_MIN) $out/flat.txt
 }
 foreach path $inputs {
   if {![file exists $path]} {
@@ -68,7 +72,7 @@ foreach path $inputs {
 }
 
 suppress_msg 1212
-set load_log $out/load.$side.log
+set load_log $out/load.$session.log
 log_begin $load_log
 set read_error [catch {
   if {$side eq "flat"} {
@@ -98,8 +102,11 @@ set read_error [catch {
       read_spef $::env(CHAN_OUT)/parasitics/$corner.spef
     }
   } else {
-    # The view as one instance under a wrapper with the level's own ports
-    read_liberty $::env(VIEW)
+    # The view as one instance under a wrapper with the level's own ports.
+    # The timer takes setup and the latest output from the max library, and
+    # hold and the earliest output from the min library.
+    read_liberty -max $::env(VIEW_MAX)
+    read_liberty -min $::env(VIEW_MIN)
     set netlist [open $level_netlist]
     set declarations {}
     while {[gets $netlist line] >= 0} {
@@ -111,13 +118,13 @@ set read_error [catch {
       }
     }
     close $netlist
-    set wrapper [open $out/wrapper.v w]
+    set wrapper [open $out/wrapper_$view_condition.v w]
     puts $wrapper "module ${level}_view ([join [lmap declaration $declarations {lindex [split $declaration " ;"] end-1}] {, }]);"
     puts $wrapper "  [join $declarations "\n  "]"
     puts $wrapper "  $level u_view ([join $connections {, }]);"
     puts $wrapper "endmodule"
     close $wrapper
-    read_verilog $out/wrapper.v
+    read_verilog $out/wrapper_$view_condition.v
     link_design ${level}_view
   }
 } message]
@@ -172,12 +179,11 @@ if {$side eq "flat"} {
   }
 }
 
-# On-chip variation as in the constraints, or none. The views hold no
-# derate of their own, since the model writer leaves derates out. A chip team
-# puts its own derates on the view's instance, and the timer then derates the
-# view's delay arcs (clock tree, clock to output) but not its setup and hold
-# values. Without derates on either side, the figures show how far the model
-# follows the netlist.
+# On-chip variation as in the constraints, or none. The hand-off models hold
+# the constraints' derates inside, so the view side derates the design around
+# the view as a chip team would and puts 1.0 on the view's own instance. The
+# nominal pair, from the same sessions without derates, shows how far the
+# models follow the netlist.
 proc apply_derates {condition} {
   global side
   if {$condition eq "nominal"} {
@@ -192,6 +198,9 @@ proc apply_derates {condition} {
     set memories [get_lib_cells -quiet {*/fakeram_256x64 */fakeram7_256x32 */fakeregfile_128x64}]
     set_timing_derate -early 0.90 -cell_delay $memories
     set_timing_derate -late 1.10 -cell_delay $memories
+  } else {
+    set_timing_derate -early 1.0 -cell_delay [get_cells u_view]
+    set_timing_derate -late 1.0 -cell_delay [get_cells u_view]
   }
 }
 
@@ -256,7 +265,7 @@ proc port_figures {} {
   return $figures
 }
 
-set conditions {derated nominal}
+set conditions [expr {$side eq "flat" ? {derated nominal} : [list $view_condition]}]
 set figures [dict create]
 foreach condition $conditions {
   set start_time [clock seconds]
@@ -265,7 +274,7 @@ foreach condition $conditions {
   puts "$condition: figures of [dict size [dict get $figures $condition]] ports in [expr {[clock seconds] - $start_time}] s"
 }
 
-set file [open $out/$side.txt w]
+set file [open $out/$session.txt w]
 dict for {condition ports} $figures {
   dict for {port checks} $ports {
     dict for {check value} $checks {
@@ -292,7 +301,7 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
-set report [open $out/compare.txt w]
+set report [open $out/compare_$view_condition.txt w]
 puts $report [format "%-9s %-28s %-11s %10s %10s %10s" condition port check flat view difference]
 set classes {setup "input to register setup" hold "input to register hold" output_max "register to output, latest" output_min "register to output, earliest"}
 foreach condition $conditions {
@@ -341,7 +350,7 @@ close $report
 
 finish
 if {$failures} {
-  puts "FAIL view check $level $mode $corner: $failures classes differ by more than $tolerance ps"
+  puts "FAIL view check $level $mode $corner $view_condition: $failures classes differ by more than $tolerance ps"
   exit 1
 }
-puts "pass view check $level $mode $corner"
+puts "pass view check $level $mode $corner $view_condition"

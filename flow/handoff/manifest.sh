@@ -19,9 +19,11 @@ describe() {
     sdc/*.sdc) echo "$(basename "$1" .sdc) constraints with their reasons; the port budgets source /opt/signoff/sdc.tcl (at_mean_arrival)" ;;
     lib/*.lib)
       name=$(basename "$1" .lib)
+      side=${name##*_}
+      name=${name%_*}
       corner=${name##*_}
       rest=${name%_*}
-      echo "timing model of ${rest%_*} in ${rest##*_} mode at $corner, all arcs on clk_root, no OCV inside; arcs through the SRAMs are estimates" ;;
+      echo "timing model of ${rest%_*} in ${rest##*_} mode at $corner, the $side library of its pair, all arcs on clk_root, the constraints' derates inside; arcs through the SRAMs are estimates" ;;
     checks/gds.txt) echo "check that the block GDS holds the partition's own layout in four places" ;;
     checks/sdc_*.txt) echo "constraints read on the sign-off netlist without a warning of their own, and what check_setup reports" ;;
     checks/check_setup_*.txt) echo "check_setup of the constraints on the sign-off netlist" ;;
