@@ -10,6 +10,10 @@ CHAN_1_1_VIEWS ?= build/chan_views_1_1
 TOP_1_1_BUILD ?= build/ctt_top_1_1
 release_1_1_patches = eco/1.1/rtl.patch eco/1.1/tb.patch
 
+# A make that names the 1.1 folder as TOP_BUILD (the top's synthesis below)
+# gets the stages of flow/top.mk for it, so these rules stay out of its way
+ifneq ($(abspath $(TOP_BUILD)),$(abspath $(TOP_1_1_BUILD)))
+
 .PHONY: release-1.1-sources top-1.1-synth top-1.1-spares top-1.1-eco top-1.1-final top-1.1-gds release-1.1
 
 release-1.1-sources:
@@ -28,7 +32,7 @@ top-1.1-synth: $(TOP_1_1_BUILD)/synth.v
 top_1_1_common = flow/ctt_top/settings.tcl flow/scripts/libraries.tcl flow/scripts/stage.tcl \
   constraints/ctt_top.func.sdc $(CHAN_1_1_VIEWS)/ctt_chan.lef \
   $(CHAN_1_1_VIEWS)/ctt_chan_slow.lib $(CHAN_1_1_VIEWS)/ctt_chan_fast.lib
-top_1_1_openroad = TOP_BUILD=$(TOP_1_1_BUILD) CHAN_BUILD=$(CHAN_1_1_BUILD) CHAN_VIEWS=$(CHAN_1_1_VIEWS) CORES=$(CORES) \
+top_1_1_stage_openroad = TOP_BUILD=$(TOP_1_1_BUILD) CHAN_BUILD=$(CHAN_1_1_BUILD) CHAN_VIEWS=$(CHAN_1_1_VIEWS) CORES=$(CORES) \
   $(OPENROAD) -exit -no_init -threads $(CORES)
 
 # Spare cells in the top's free sites
@@ -36,7 +40,7 @@ $(TOP_1_1_BUILD)/5_route.sig: $(TOP_1_1_BUILD)/5_function.odb FORCE
 	@$(SIGNATURE) $@ $< flow/ctt_top/eco_spares.tcl flow/scripts/spares.tcl flow/scripts/eco_route.tcl $(top_1_1_common)
 
 $(TOP_1_1_BUILD)/5_route.odb: $(TOP_1_1_BUILD)/5_route.sig
-	$(call timed,$(TOP_1_1_BUILD)/logs,5_route,$(top_1_1_openroad) flow/ctt_top/eco_spares.tcl)
+	$(call timed,$(TOP_1_1_BUILD)/logs,5_route,$(top_1_1_stage_openroad) flow/ctt_top/eco_spares.tcl)
 
 # Clock balance and hold across the hierarchy, as in release 1.0, since the
 # new registers load the top's clk_half leaves
@@ -48,14 +52,14 @@ $(TOP_1_1_BUILD)/5_eco.sig: $(TOP_1_1_BUILD)/5_route.odb $(CHAN_1_1_BUILD)/6_fin
 	  $(top_1_1_common)
 
 $(TOP_1_1_BUILD)/5_eco.odb: $(TOP_1_1_BUILD)/5_eco.sig
-	$(call timed,$(TOP_1_1_BUILD)/logs,5_eco,$(top_1_1_openroad) flow/ctt_top/eco.tcl)
+	$(call timed,$(TOP_1_1_BUILD)/logs,5_eco,$(top_1_1_stage_openroad) flow/ctt_top/eco.tcl)
 
 # Fill, the database, netlist and parasitics for sign-off
 $(TOP_1_1_BUILD)/6_final.sig: $(TOP_1_1_BUILD)/5_eco.odb FORCE
 	@$(SIGNATURE) $@ $< flow/ctt_top/final.tcl $(top_1_1_common)
 
 $(TOP_1_1_BUILD)/6_final.odb: $(TOP_1_1_BUILD)/6_final.sig
-	$(call timed,$(TOP_1_1_BUILD)/logs,6_final,$(top_1_1_openroad) flow/ctt_top/final.tcl)
+	$(call timed,$(TOP_1_1_BUILD)/logs,6_final,$(top_1_1_stage_openroad) flow/ctt_top/final.tcl)
 
 # GDS with the partition's 1.1 layout in its four places
 top_1_1_macro_lefs = $(gds_platform)/lef/fakeram7_256x32.lef $(gds_platform)/lef/fakeram_256x64.lef \
@@ -74,4 +78,6 @@ release-1.1: $(CHAN_1_1_BUILD)/final.gds $(TOP_1_1_BUILD)/final.gds
 
 # Layout picture of the routed top of release 1.1
 runs/ctt_top_1_1.png: $(TOP_1_1_BUILD)/6_final.odb flow/ctt_top/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE=$@ PICTURE_DB=$< $(top_1_1_openroad) flow/ctt_top/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=$@ PICTURE_DB=$< $(top_1_1_stage_openroad) flow/ctt_top/picture.tcl
+
+endif

@@ -1,5 +1,5 @@
 diff --git a/rtl/ctt_event_log.sv b/rtl/ctt_event_log.sv
-index b3a996e..177df6d 100644
+index b3a996e..348f4c9 100644
 --- a/rtl/ctt_event_log.sv
 +++ b/rtl/ctt_event_log.sv
 @@ -21,7 +21,8 @@ module ctt_event_log (
@@ -12,16 +12,15 @@ index b3a996e..177df6d 100644
  );
  
    logic [3:0]       head_valid;
-@@ -126,6 +127,13 @@ module ctt_event_log (
+@@ -126,6 +127,12 @@ module ctt_event_log (
  
    assign event_written = pop;
  
 +  // expiry events among those taken
-+  always_comb begin
-+    for (int source = 0; source < 4; source++) begin
-+      expiry_written[source] = pop[source] && head_data[source][61:58] == ctt_pkg::EVENT_EXPIRY;
-+    end
-+  end
++  assign expiry_written[0] = pop[0] && head_data[0][61:58] == ctt_pkg::EVENT_EXPIRY;
++  assign expiry_written[1] = pop[1] && head_data[1][61:58] == ctt_pkg::EVENT_EXPIRY;
++  assign expiry_written[2] = pop[2] && head_data[2][61:58] == ctt_pkg::EVENT_EXPIRY;
++  assign expiry_written[3] = pop[3] && head_data[3][61:58] == ctt_pkg::EVENT_EXPIRY;
 +
    always_ff @(posedge clk_half) begin
      if (half_reset) begin
