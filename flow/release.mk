@@ -76,8 +76,12 @@ top-1.1-gds: $(TOP_1_1_BUILD)/final.gds
 # Both levels of release 1.1 to GDS
 release-1.1: $(CHAN_1_1_BUILD)/final.gds $(TOP_1_1_BUILD)/final.gds
 
-# Layout picture of the routed top of release 1.1
-runs/ctt_top_1_1.png: $(TOP_1_1_BUILD)/6_final.odb flow/ctt_top/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE=$@ PICTURE_DB=$< $(top_1_1_stage_openroad) flow/ctt_top/picture.tcl
+# Layout picture of the routed top of release 1.1, its spares and the
+# functional ECO's cells marked
+runs/ctt_top_spares.png: $(TOP_1_1_BUILD)/6_final.odb flow/ctt_top/spares_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=$@ PICTURE_DB=$< $(top_1_1_stage_openroad) flow/ctt_top/spares_picture.tcl
+
+.PHONY: top-1.1-picture
+top-1.1-picture: runs/ctt_top_spares.png
 
 endif
