@@ -497,3 +497,113 @@ RTL freeze
 The RTL was frozen at commit 429dede. The first routed runs of both levels (runs/ctt_chan_route.rst, runs/ctt_top_final.rst) called for no RTL change. From then on an RTL change needs a reason from a report, a review or a failing test, and the die outline of 497.45 x 198.99 um (98,987 um2) stands beside the specification's limits.
 
 One change has been made since. A testbench case that holds hN_treq_valid high into host resets failed at both levels, because a hand-out in the first cycle of a host reset took a lookup credit whose lookup was never sent (runs/credit_leak.rst). Commit fe19002 gates the hand-out with the reset. The layouts of both levels that the latest sign-off runs judged were built from the RTL of 429dede, so they don't hold this fix until the partition is rebuilt from synthesis.
+
+Releases
+--------
+
+A release is the layout of one commit, signed off at both levels. The README lists them with the commit and the run that signed each off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - change
+     - how it is built
+   * - 1.0
+     - the design as frozen, with the credit fix
+     - the flow from synthesis (flow/ctt_chan, flow/ctt_top)
+   * - 1.1
+     - EXPIRY_COUNT_N registers, spare cells at both levels
+     - ECO stages on the routed databases of 1.0
+
+A later release never runs the flow again from synthesis. Its change is made as an ECO on the routed databases that the 1.0 flow builds, so that base must stay buildable from the checkout. rtl/, tb/, the constraints and every 1.0 stage script keep their content, and since a stage reruns only when the content of an input changes, make finds the 1.0 databases up to date or builds them again exactly as they were. A release's RTL and bench changes are patches in eco/ (for 1.1, eco/1.1/rtl.patch and eco/1.1/tb.patch), which make applies in order to a copy of rtl/ and tb/ in build/1.1 (flow/scripts/release_sources.sh). Its ECO stages read the 1.0 databases and write into folders of their own, and it has its own sign-off configurations with the same locked limits and a [frozen] table whose start is the 1.0 database. ``make signoff`` builds 1.0, applies the 1.1 stages and signs off 1.1.
+
+Release 1.1 stages (flow/release.mk, flow/release_chan.mk, flow/release_top.mk):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - stage
+     - script
+     - reads
+     - writes
+   * - ctt_chan
+     - spare cells
+     - flow/ctt_chan/eco_spares.tcl
+     - build/ctt_chan/5_eco2.odb
+     - build/ctt_chan_1_1/5_eco2.odb
+   * - ctt_chan
+     - fill, netlist and parasitics
+     - flow/ctt_chan/final.tcl, as in 1.0
+     - build/ctt_chan_1_1/5_eco2.odb
+     - build/ctt_chan_1_1/6_final.odb
+   * - ctt_chan
+     - LEF and Liberty views
+     - flow/ctt_top/chan_views.tcl, as in 1.0
+     - build/ctt_chan_1_1/6_final.odb
+     - build/chan_views_1_1
+   * - ctt_top
+     - synthesis of the 1.1 RTL
+     - the 1.0 synthesis, unchanged
+     - build/1.1/rtl
+     - build/ctt_top_1_1/synth.v
+   * - ctt_top
+     - functional ECO
+     - flow/ctt_top/eco_function.tcl, with eco/1.1/ctt_regs_patch.v
+     - build/ctt_top/5_eco.odb and both synthesized netlists
+     - build/ctt_top_1_1/5_function.odb
+   * - ctt_top
+     - spare cells
+     - flow/ctt_top/eco_spares.tcl
+     - build/ctt_top_1_1/5_function.odb
+     - build/ctt_top_1_1/5_route.odb
+   * - ctt_top
+     - clock balance and hold across the hierarchy
+     - flow/ctt_top/eco.tcl, as in 1.0
+     - build/ctt_top_1_1/5_route.odb
+     - build/ctt_top_1_1/5_eco.odb
+   * - ctt_top
+     - fill, netlist and parasitics
+     - flow/ctt_top/final.tcl, as in 1.0
+     - build/ctt_top_1_1/5_eco.odb
+     - build/ctt_top_1_1/6_final.odb
+
+The 1.0 scripts run again on the 1.1 folders through TOP_BUILD, CHAN_BUILD and CHAN_VIEWS, and each finds its input under the name that the 1.0 flow gives it.
+
+RTL change of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds EXPIRY_COUNT_N (doc/interface.rst, AXI4-Lite registers), a change to the frozen RTL made for this release. The event log flags each event that it takes from host N with code 1 (expiry_written, in the cycle of the pop that also gives event_written), and ctt_regs counts the flags in four 16-bit saturating counters beside EVENT_COUNT_N. The read decode maps 0x0080 to 0x008C, and the rest of the address map is unchanged. In the top's synthesized netlist this is 64 new registers with their increment, saturation and event-code logic, and a new next state for 18 registers: s_axi_rdata[15:0], s_axi_rresp[1] and s_axi_bresp[1].
+
+Functional ECO of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No tool computes a functional patch, so the ECO stage finds the change itself (flow/scripts/eco_cones.py). It maps both synthesized netlists to a cut form, in which every register's output is an input and every register's next state an output, and proves each next state of the new netlist against the old one with Yosys's equiv_simple. Every point but 18 is proven equal, and 64 registers are new. The new registers' fan-in cones are copied from the new netlist into the routed top as new cells. Copying the cones of the 18 changed registers as well would have brought in the whole read multiplexer of ctt_regs again (1,147 cells), so they take a patch instead: eco/1.1/ctt_regs_patch.v computes their new next state from the present one, which is zero read data and SLVERR at 0x0080 to 0x008C in release 1.0, and the new counters. The stage maps the patch with the synthesis's own ABC settings and proves the 1.0 netlist with the patch against the new netlist at the 18 registers before it changes the database. Sign-off's equiv then proves the routed netlist against the new synthesized netlist, and its rtl check against the new RTL.
+
+The new cells go to free sites near the pins that they connect to, where no M1 or M2 wire passes, so that no routed net is disturbed. Cells of release 1.0 keep their places, and none is removed. The new registers are scan flops on the clk_half leaf of their nearest ctt_regs register, spliced into top chain 1 between clk_half registers by the least added wire, and only the nets whose pins changed are routed again.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.1 puts spare cells into both levels so that a later fix can be made in metal alone. They are placed by one script at both levels (flow/scripts/spares.tcl): clusters on a grid no coarser than 30 um over the rows, each standard cell within 30 um of a cluster, and every spare on free sites where no signal wire passes on M1 or M2, one site clear of its neighbours. The routed nets keep their wires, and only the tie nets are routed. Every input, the flops' clock and scan enable among them, is tied low by a TIELOx1 of its cluster, and a TIEHIx1 with its output open gives a fix a constant one. Outputs are open, and the spares and their tie nets are dont_touch. The kit has no 2:1 mux, so an AO22x1 with an inverter on its select serves as one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - each cluster
+     - spares
+   * - ctt_chan
+     - 20, four columns by five rows over the core
+     - four NAND2x1, three NOR2x1, four INVx1, XOR2x2, AO22x1, two AOI21x1, two OAI21x1, two BUFx2, BUFx5, BUFx8 (LVT), two SDFHx1
+     - 460, 1.0% of 46,377 cells
+   * - ctt_top
+     - 51, in the strips north and south of the partitions
+     - NAND2x1, NOR2x1, INVx1, XOR2x2, AO22x1, AOI21x1, BUFx2, SDFHx1
+     - 408, 1.6% of 25,041 cells
+
+The buffers in the partition are the sizes that its netlist uses most for repair, ports and the clock tree. The top's cells stand in two long strips, so the 30 um rule needs more clusters there, and each holds one cell of every kind.
+
+A metal-only fix cuts a spare's inputs from its tie net, wires the spare's pins to the logic in metal and vias, and leaves the base layers (wells, implants, diffusion, poly and the cells' local interconnect) as they are, so only the metal and via masks are made again. Sign-off's frozen check with keep = ["base_layers"] against the released database judges such a fix.

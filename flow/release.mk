@@ -32,8 +32,10 @@ top-1.1-synth: $(TOP_1_1_BUILD)/synth.v
 top_1_1_common = flow/ctt_top/settings.tcl flow/scripts/libraries.tcl flow/scripts/stage.tcl \
   constraints/ctt_top.func.sdc $(CHAN_1_1_VIEWS)/ctt_chan.lef \
   $(CHAN_1_1_VIEWS)/ctt_chan_slow.lib $(CHAN_1_1_VIEWS)/ctt_chan_fast.lib
-top_1_1_stage_openroad = TOP_BUILD=$(TOP_1_1_BUILD) CHAN_BUILD=$(CHAN_1_1_BUILD) CHAN_VIEWS=$(CHAN_1_1_VIEWS) CORES=$(CORES) \
-  $(OPENROAD) -exit -no_init -threads $(CORES)
+# The router's result depends on its thread count, so each ECO stage runs at
+# the count that built the release
+top_1_1_stage_openroad = TOP_BUILD=$(TOP_1_1_BUILD) CHAN_BUILD=$(CHAN_1_1_BUILD) CHAN_VIEWS=$(CHAN_1_1_VIEWS) CORES=8 \
+  $(OPENROAD) -exit -no_init -threads 8
 
 # Spare cells in the top's free sites
 $(TOP_1_1_BUILD)/5_route.sig: $(TOP_1_1_BUILD)/5_function.odb FORCE

@@ -8,7 +8,9 @@ CHAN_1_1_VIEWS ?= build/chan_views_1_1
 
 chan_1_1_common = flow/ctt_chan/settings.tcl flow/scripts/libraries.tcl flow/scripts/stage.tcl \
   constraints/ctt_chan.func.sdc
-chan_1_1_openroad = CHAN_BUILD=$(CHAN_1_1_BUILD) CORES=$(CORES) $(OPENROAD) -exit -no_init -threads $(CORES)
+# The router's result depends on its thread count, so each ECO stage runs at
+# the count that built the release
+chan_1_1_openroad = CHAN_BUILD=$(CHAN_1_1_BUILD) CORES=4 $(OPENROAD) -exit -no_init -threads 4
 
 # A make that names the 1.1 folder as CHAN_BUILD (the views below) gets the
 # stages of flow/flow.mk for it, so these rules stay out of its way

@@ -9,8 +9,10 @@ TOP_1_1_BUILD ?= build/ctt_top_1_1
 TOP_1_1_BASE ?= build/ctt_top
 TOP_1_1_BASE_VIEWS ?= build/chan_views
 
+# Eight threads, as every ECO stage of the top, since the router's result
+# depends on its thread count
 top_1_1_function_openroad = TOP_BUILD=$(TOP_1_1_BUILD) TOP_BASE_BUILD=$(TOP_1_1_BASE) CHAN_VIEWS=$(TOP_1_1_BASE_VIEWS) \
-  CORES=$(CORES) $(OPENROAD) -exit -no_init -threads $(CORES)
+  CORES=8 $(OPENROAD) -exit -no_init -threads 8
 
 top_1_1_function_inputs = $(TOP_1_1_BASE)/5_eco.odb $(TOP_1_1_BASE)/5_eco.spef $(TOP_1_1_BASE)/synth.v \
   $(TOP_1_1_BUILD)/synth.v eco/1.1/ctt_regs_patch.v flow/ctt_top/eco_function.tcl flow/scripts/eco_cones.py \

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Rebuilds both levels to GDS from the checkout, then runs sign-off at each
-# level and the project's own checks. Every step runs even after a failure,
+# Rebuilds both levels of release 1.0 from the checkout, applies release
+# 1.1's ECO stages to them, then runs sign-off at each level of 1.1 and the
+# project's own checks. Every step runs even after a failure,
 # and the script exits 1 if any step failed. SIGNOFF OPEN exits 0, so the
 # verdicts are printed at the end.
 set -u
@@ -30,36 +31,44 @@ step() {
   fi
 }
 
+# Release 1.0's partition, as its flow builds it, then the 1.1 ECO on it
 step chan_layout make chan-final chan-gds CORES="$cores"
+step chan_release make chan-1.1-gds CORES="$cores"
 
 # The partition's sign-off runs beside the top's layout, which needs only
 # its views and GDS. The top's sign-off reads the partition's verdict, so it
-# waits for both.
-step chan_signoff signoff run signoff/ctt_chan.toml -j "$cores" "${record[@]}" &
+# waits for both. The top's 1.1 ECO starts from release 1.0's routed top,
+# which is built on the 1.0 partition's views.
+step chan_signoff signoff run signoff/ctt_chan_1_1.toml -j "$cores" "${record[@]}" &
 {
   step chan_views make chan-views CHAN_VIEW_STAGE=6_final CORES="$cores"
-  step top_layout make top-final top-gds CORES="$cores"
+  step top_layout make top-final CORES="$cores"
+  step chan_release_views make chan-1.1-views CORES="$cores"
+  step top_release make top-1.1-gds CORES="$cores"
 } &
 wait
 # The top's sign-off runs beside the own checks that read only the layouts,
 # the RTL and the partition's sign-off outputs; flat timing and the block's
 # clock report read the top's sign-off outputs, so they come after it.
-step top_signoff signoff run signoff/ctt_top.toml -j "$cores" "${record[@]}" &
+release=(CHECK_CHAN_ODB=build/ctt_chan_1_1/6_final.odb CHECK_TOP_ODB=build/ctt_top_1_1/6_final.odb
+  CHAN_SIGNOFF=build/signoff/ctt_chan_1_1 TOP_SIGNOFF=build/signoff/ctt_top_1_1 DESIGN_JSON=designs/ctt_top_1_1.json)
+step top_signoff signoff run signoff/ctt_top_1_1.toml -j "$cores" "${record[@]}" &
 {
-  step chan_clock_report make chan-clock-report
-  step idle_power make idle-power
-  step scan_shift make scan-shift
-  step cell_share make cell-share
-  step floorplan_figures make floorplan-figures
-  step reset_x make reset-x
+  step chan_clock_report make chan-clock-report "${release[@]}"
+  step idle_power make idle-power "${release[@]}"
+  step scan_shift make scan-shift "${release[@]}"
+  step cell_share make cell-share "${release[@]}"
+  step floorplan_figures make floorplan-figures "${release[@]}"
+  step reset_x make reset-x "${release[@]}"
 } &
 wait
-step flat_timing make flat-timing
-step clock_report make clock-report
+step flat_timing make flat-timing "${release[@]}"
+step clock_report make clock-report "${release[@]}"
 
-for config in signoff/ctt_chan.toml signoff/ctt_top.toml; do
+for config in signoff/ctt_chan_1_1.toml signoff/ctt_top_1_1.toml; do
   name=$(basename "$config" .toml)
   level=${name#ctt_}
+  level=${level%_1_1}
   printf '%s: %s\n' "$name" "$(grep -o 'SIGNOFF [A-Z]*' "$log/${level}_signoff.log" | tail -n 1 || echo 'no verdict')"
 done
 failed=()

@@ -277,12 +277,21 @@ if {$clocks_propagated} {
   }
 }
 
-# Every register needs a clock, or its paths drop out of the figures
+# Every register needs a clock, or its paths drop out of the figures. A
+# spare flop has its clock pin on a tie cell, so it has none by design.
 set unclocked {}
+set tied 0
 foreach pin [all_registers -clock_pins] {
-  if {![llength [get_property $pin clocks]]} {
-    lappend unclocked [get_full_name $pin]
+  if {[llength [get_property $pin clocks]]} continue
+  set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+  if {[llength $drivers] == 1 && [string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+    incr tied
+    continue
   }
+  lappend unclocked [get_full_name $pin]
+}
+if {$tied} {
+  puts "$tied register clock pins on a tie cell (spare flops) are left out"
 }
 if {[llength $unclocked]} {
   puts [join [lrange $unclocked 0 19] \n]

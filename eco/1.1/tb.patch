@@ -459,7 +459,7 @@ index a273c3a..d765eb7 100644
    $display("%0d AXI accesses, %0d events taken, run ended at edge %0d", u_axi.accesses, u_events.taken_count, now_edge);
    if (errors == 0) begin
 diff --git a/tb/ctt_tb_tests_expiry.svh b/tb/ctt_tb_tests_expiry.svh
-index 354b2dc..a8eb24d 100644
+index 354b2dc..67683f7 100644
 --- a/tb/ctt_tb_tests_expiry.svh
 +++ b/tb/ctt_tb_tests_expiry.svh
 @@ -14,6 +14,37 @@ task automatic request_one(int h, int func, int length, output read_t rd);
@@ -500,7 +500,129 @@ index 354b2dc..a8eb24d 100644
  function automatic bit read_expired(int h, read_t rd);
    return hosts[h].gen[rd.index] == rd.gen && hosts[h].expired[rd.index] && hosts[h].state[rd.index] == S_QUAR;
  endfunction
-@@ -267,6 +298,7 @@ task automatic test_expiry();
+@@ -258,7 +289,121 @@ task automatic expiry_stream_same_slot(int h, int func, int first);
+     if (!read_expired(h, s.reads[i])) fail($sformatf("host %0d tag %03h: no expiry seen", h, 10'h100 + s.reads[i].index));
+ endtask
+ 
++// DR-4 in every column of a row. With ticks of 256 cycles, tags 0x100 to
++// 0x13F are handed out together in one tick with a timeout of one rotation,
++// so that their bits fill row 0 of one slot, and are completed. One rotation
++// later 48 tags of row 1 are handed out across the start of that slot's tick,
++// and the 64 tags of row 0 follow them at the full rate, back into the slot of
++// their stale bits. The scan at the start of the tick finds the 64 bits stale
++// and queues a clear of the row, which waits behind the inserts until the
++// stream ends, when all 64 tags are outstanding in the clear's slot. The clear
++// must leave every one of them, so each expires one rotation after its use.
++// The times come from the RTL: the tick count restarts with the host reset,
++// tick k begins ROW_TICK_START + k x ROW_TICK cycles after its release, and at
++// the full rate a tag's insert lands ROW_INSERT_DELAY cycles after its
++// descriptor is queued. Row 0 then goes in from 64 cycles into the tick of the
++// first use and from 56 cycles into that of the second, and either stream may
++// move by 40 cycles without leaving its tick or missing the clear.
++localparam int ROW_TICK = 256;
++localparam int ROW_TICK_START = 11;
++localparam int ROW_INSERT_DELAY = 19;
++localparam int ROW_LEAD = 48;
++
++task automatic expiry_row_clear(int h, int func, longint tick_zero);
++  host_stim s;
++  int count_before;
++  int first_use;
++  int second_use;
++  longint tick_first;
++  longint first_push;
++  longint second_push;
++  longint expiry_end;
++  int left;
++
++  s = stim[h];
++  s.forget_reads();
++  s.withhold_percent = 100;
++  hosts[h].tight_expiry = 1'b1;
++
++  // every tag held, then row 0 freed in order
++  count_before = s.handed_out;
++  for (int k = 0; k < TAGS; k++) s.directed.push_back(descriptor(FUNC_UNTIMED, k, 64, 31'(test_rng.next())));
++  for (int n = 0; n < 1200 && s.handed_out < count_before + TAGS; n++) cycles(1);
++  if (s.reads.size() != TAGS) begin
++    fail($sformatf("host %0d: %0d of %0d tags handed out", h, s.reads.size(), TAGS));
++    return;
++  end
++  for (int k = 0; k < 64; k++) schedule_header(h, now_edge + 4 + 4 * k, full_completion(h, s.reads[k]));
++  for (int n = 0; n < 600 && hosts[h].count_state(S_FREE) < 64; n++) cycles(1);
++
++  // first use
++  tick_first = (now_edge - tick_zero) / ROW_TICK + 1;
++  first_push = tick_zero + tick_first * ROW_TICK + 64 - ROW_INSERT_DELAY;
++  while (now_edge < first_push) cycles(1);
++  first_use = s.reads.size();
++  for (int k = 0; k < 64; k++) s.directed.push_back(descriptor(func, k, 64, 31'(test_rng.next())));
++  for (int n = 0; n < 300 && s.reads.size() < first_use + 64; n++) cycles(1);
++  if (s.reads.size() != first_use + 64) begin
++    fail($sformatf("host %0d: %0d of 64 tags of row 0 handed out", h, s.reads.size() - first_use));
++    return;
++  end
++
++  // row 1 ahead of row 0 in the free order
++  for (int k = 0; k < ROW_LEAD; k++) schedule_header(h, now_edge + 4 + 4 * k, full_completion(h, s.reads[64 + k]));
++  for (int k = 0; k < 64; k++)
++    schedule_header(h, now_edge + 4 + 4 * (ROW_LEAD + k), full_completion(h, s.reads[first_use + k]));
++  for (int n = 0; n < 1200 && hosts[h].count_state(S_FREE) < ROW_LEAD + 64; n++) cycles(1);
++  if (hosts[h].count_state(S_FREE) < ROW_LEAD + 64) fail($sformatf("host %0d: the reads of the first use did not complete", h));
++
++  // second use, one rotation later
++  second_push = tick_zero + (tick_first + 16) * ROW_TICK + 56 - 2 * ROW_LEAD - ROW_INSERT_DELAY;
++  if (now_edge > second_push) begin
++    fail($sformatf("host %0d: setup of the row clear took too long", h));
++    return;
++  end
++  while (now_edge < second_push) cycles(1);
++  second_use = s.reads.size();
++  for (int k = 0; k < ROW_LEAD + 64; k++) s.directed.push_back(descriptor(func, k, 64, 31'(test_rng.next())));
++  for (int n = 0; n < 400 && s.reads.size() < second_use + ROW_LEAD + 64; n++) cycles(1);
++  if (s.reads.size() != second_use + ROW_LEAD + 64) begin
++    fail($sformatf("host %0d: %0d of %0d tags of the second use handed out", h, s.reads.size() - second_use, ROW_LEAD + 64));
++    return;
++  end
++
++  // Both streams must run at one tag per clk_half cycle, and row 0 must
++  // follow row 1 in order, or the clear is not held behind the inserts.
++  if (s.reads[first_use + 63].handout_edge - s.reads[first_use].handout_edge != 2 * 63)
++    fail($sformatf("host %0d: the first use of row 0 took %0d cycles, expected %0d", h,
++                   s.reads[first_use + 63].handout_edge - s.reads[first_use].handout_edge, 2 * 63));
++  if (s.reads[second_use + ROW_LEAD + 63].handout_edge - s.reads[second_use].handout_edge != 2 * (ROW_LEAD + 63))
++    fail($sformatf("host %0d: the second use took %0d cycles, expected %0d", h,
++                   s.reads[second_use + ROW_LEAD + 63].handout_edge - s.reads[second_use].handout_edge,
++                   2 * (ROW_LEAD + 63)));
++  for (int k = 0; k < ROW_LEAD + 64; k++)
++    if (s.reads[second_use + k].index != ((k < ROW_LEAD) ? 64 + k : k - ROW_LEAD))
++      fail($sformatf("host %0d: tag %03h handed out at place %0d of the second use", h,
++                     10'h100 + s.reads[second_use + k].index, k));
++  if ($test$plusargs("debug_row_clear"))
++    $display("row clear host %0d: tick %0d from %0d, first use %0d to %0d, second use %0d to %0d, row 0 from %0d",
++             h, tick_first, tick_zero + tick_first * ROW_TICK,
++             s.reads[first_use].handout_edge, s.reads[first_use + 63].handout_edge,
++             s.reads[second_use].handout_edge, s.reads[second_use + ROW_LEAD + 63].handout_edge,
++             s.reads[second_use + ROW_LEAD].handout_edge);
++
++  // every tag of the second use expires one rotation later
++  expiry_end = tick_zero + (tick_first + 33) * ROW_TICK + 2000;
++  while (now_edge < expiry_end) begin
++    cycles(8);
++    left = 0;
++    for (int i = second_use; i < s.reads.size(); i++) if (!read_expired(h, s.reads[i])) left++;
++    if (left == 0) break;
++  end
++  for (int i = second_use; i < s.reads.size(); i++)
++    if (!read_expired(h, s.reads[i])) fail($sformatf("host %0d tag %03h: no expiry seen", h, 10'h100 + s.reads[i].index));
++endtask
++
+ task automatic test_expiry();
++  longint tick_zero;
+   start_link(7, 1);
+   expiry_setup();
+   for (int h = 0; h < HOSTS; h++) begin
+@@ -267,6 +412,7 @@ task automatic test_expiry();
      hosts[h].strict_expiry = 1'b1;
      hosts[h].tight_expiry = 1'b1;
    end
@@ -508,7 +630,7 @@ index 354b2dc..a8eb24d 100644
    fork
      expiry_timing(0);
      expiry_never(1);
-@@ -290,6 +322,7 @@ task automatic test_expiry();
+@@ -290,6 +436,7 @@ task automatic test_expiry();
    join
    cycles(800);
    complete_all(2000);
@@ -516,7 +638,7 @@ index 354b2dc..a8eb24d 100644
  
    // One-tick timeouts with ticks of four clk_qtr cycles, so that inserts land
    // at every phase of the tick, also at the edge where the scanner reads
-@@ -310,9 +343,11 @@ task automatic test_expiry();
+@@ -310,9 +457,11 @@ task automatic test_expiry();
    stim[0].withhold_percent = 100;
    hosts[0].expiry_margin = 48;
    stim[0].requests_on = 1'b1;
@@ -528,7 +650,7 @@ index 354b2dc..a8eb24d 100644
    hosts[0].expiry_margin = 256;
  
    // DR-4 with the clear queued as a stream of inserts starts
-@@ -321,12 +356,14 @@ task automatic test_expiry();
+@@ -321,12 +470,14 @@ task automatic test_expiry();
    set_timeout(10, 16);
    set_code(74, 10);
    restart_ticks();
@@ -543,7 +665,7 @@ index 354b2dc..a8eb24d 100644
    restart_ticks();
    for (int h = 0; h < HOSTS; h++) begin
      stim[h].forget_reads();
-@@ -343,6 +380,7 @@ task automatic test_expiry();
+@@ -343,6 +494,7 @@ task automatic test_expiry();
      stim[h].forget_reads();
      stim[h].probe_period = 150 + 10 * h;
    end
@@ -551,15 +673,33 @@ index 354b2dc..a8eb24d 100644
    fork
      expiry_full_rate(0);
      expiry_full_rate(1);
-@@ -351,6 +389,7 @@ task automatic test_expiry();
+@@ -351,6 +503,25 @@ task automatic test_expiry();
    join
    cycles(1200);
    complete_all(2000);
 +  stop_background();
++
++  // DR-4 in every column of row 0
++  settle(2000);
++  reg_write(A_TICK_DIVIDER, ROW_TICK / 4 - 1);
++  set_timeout(11, 16);
++  set_code(75, 11);
++  restart_ticks();
++  tick_zero = now_edge + ROW_TICK_START;
++  count_reads_start();
++  fork
++    expiry_row_clear(0, 75, tick_zero);
++    expiry_row_clear(1, 75, tick_zero);
++    expiry_row_clear(2, 75, tick_zero);
++    expiry_row_clear(3, 75, tick_zero);
++  join
++  stop_background();
++  restart_ticks();
++  for (int h = 0; h < HOSTS; h++) stim[h].forget_reads();
  endtask
  
  // A completion aimed at the moment its tag expires: either it is delivered, or
-@@ -375,6 +414,7 @@ task automatic test_race();
+@@ -375,6 +546,7 @@ task automatic test_race();
      hosts[h].strict_expiry = 1'b1;
      seen[h] = 0;
    end
@@ -567,7 +707,7 @@ index 354b2dc..a8eb24d 100644
    for (int n = 0; n < 2600; n++) begin
      cycles(1);
      for (int h = 0; h < HOSTS; h++) begin
-@@ -389,6 +429,7 @@ task automatic test_race();
+@@ -389,6 +561,7 @@ task automatic test_race();
    end
    for (int h = 0; h < HOSTS; h++) stim[h].requests_on = 1'b0;
    cycles(1200);
@@ -575,7 +715,7 @@ index 354b2dc..a8eb24d 100644
    for (int h = 0; h < HOSTS; h++)
      if (hosts[h].races_delivered + hosts[h].races_expired == 0)
        $display("host %0d: no completion met its expiry in the race window", h);
-@@ -458,6 +499,7 @@ endtask
+@@ -458,6 +631,7 @@ endtask
  
  // evt_ready held low: the log fills, expiries wait, completion events are lost
  task automatic test_backpressure();
@@ -583,7 +723,7 @@ index 354b2dc..a8eb24d 100644
    start_link(7, 1);
    set_timeout(1, 3);
    set_code(90, 1);
-@@ -483,6 +525,10 @@ task automatic test_backpressure();
+@@ -483,6 +657,10 @@ task automatic test_backpressure();
    u_axi.exact_log_count = -1;
    reg_check(A_LOST_COUNT);
  
@@ -594,7 +734,7 @@ index 354b2dc..a8eb24d 100644
    // drain in order
    evt_mode = 0;
    drain(3000);
-@@ -496,6 +542,7 @@ task automatic test_backpressure();
+@@ -496,6 +674,7 @@ task automatic test_backpressure();
    for (int h = 0; h < HOSTS; h++) begin
      reg_check(A_EVENT_COUNT + 16'(4 * h));
      reg_check(A_LOST_COUNT + 16'(4 * h));
@@ -602,7 +742,7 @@ index 354b2dc..a8eb24d 100644
    end
    u_axi.exact_counts = 1'b0;
    u_axi.exact_log_count = -1;
-@@ -512,7 +559,9 @@ task automatic test_backpressure();
+@@ -512,7 +691,9 @@ task automatic test_backpressure();
    end
    evt_mode = 2;
    evt_ready_percent = 40;
@@ -612,7 +752,7 @@ index 354b2dc..a8eb24d 100644
    evt_mode = 0;
    drain(3000);
    u_axi.exact_counts = 1'b1;
-@@ -521,6 +570,7 @@ task automatic test_backpressure();
+@@ -521,6 +702,7 @@ task automatic test_backpressure();
    for (int h = 0; h < HOSTS; h++) begin
      reg_check(A_EVENT_COUNT + 16'(4 * h));
      reg_check(A_LOST_COUNT + 16'(4 * h));

@@ -18,7 +18,7 @@ set block [ord::get_db_block]
 # since the channels have no rows. Clusters at most 30 um apart put every
 # cell within 30 um of one, which the long, thin strips make 51 clusters.
 # Each holds one cell of every kind a small fix needs, so the spares come to
-# about 1.7% of the top's 24,200 cells. The kit has no 2:1 mux: AO22x1 with
+# 1.6% of the top's 25,000 cells. The kit has no 2:1 mux: AO22x1 with
 # the cluster's inverter on its select serves.
 set spare_pitch 30.0
 set spare_reach 30.0
