@@ -16,7 +16,7 @@ top_1_1_function_openroad = TOP_BUILD=$(TOP_1_1_BUILD) TOP_BASE_BUILD=$(TOP_1_1_
 
 top_1_1_function_inputs = $(TOP_1_1_BASE)/5_eco.odb $(TOP_1_1_BASE)/5_eco.spef $(TOP_1_1_BASE)/synth.v \
   $(TOP_1_1_BUILD)/synth.v eco/1.1/ctt_regs_patch.v flow/ctt_top/eco_function.tcl flow/scripts/eco_cones.py \
-  flow/scripts/spares.tcl flow/scripts/eco_route.tcl flow/scripts/extraction.tcl flow/ctt_top/settings.tcl \
+  flow/ctt_top/eco_hold_list.tcl flow/scripts/spares.tcl flow/scripts/eco_route.tcl flow/scripts/extraction.tcl flow/ctt_top/settings.tcl \
   flow/scripts/libraries.tcl flow/scripts/stage.tcl constraints/ctt_top.func.sdc \
   $(TOP_1_1_BASE_VIEWS)/ctt_chan.lef $(TOP_1_1_BASE_VIEWS)/ctt_chan_slow.lib $(TOP_1_1_BASE_VIEWS)/ctt_chan_fast.lib
 

@@ -95,3 +95,27 @@ Open
 The interface gives hN_treq_ready 24 cycles after hN_rst_n rises. With the host reset held through a block reset, the RTL clears the wheel for 64 clk_half cycles once the host reset ends and raises treq_ready after 140 cycles. ``block_reset_hosts_held`` prints this figure and does not check it, so the bench passes, and either the interface or the RTL needs a decision.
 
 The chan mutant 92 case has little margin: the stale answer for 0x100 reaches the allocator in the cycle of the new hand-out. A change in lookup latency would let it pass unseen.
+
+Release 1.1
+-----------
+
+Release 1.1's bench (eco/1.1/tb.patch) adds background reads of EXPIRY_COUNT_N to test=expiry, test=race and test=backpressure. With it the partition's check caught 25 of 30, under its bar of 26 (build/signoff/ctt_chan_1_1 of the first 1.1 sign-off run). The new survivor was mutant 17, ``clear_held && (untimed[clear_tag] || slot[clear_tag] != clear_slot)`` stuck at 1 in the partition's clear_allowed: a clear may then take the bit of a tag that is outstanding again in the slot being cleared, and that tag never expires. It touches column 7 of the wheel row alone (tags 0x107, 0x147, 0x187 and 0x1C7).
+
+Release 1.0's bench caught it by chance. In the random full-rate part of test=expiry, tag 0x107 came back into its stale slot while a clear of its row was waiting. The directed DR-4 case (expiry_stream_same_slot) never covers columns 6 to 8, 22 to 24, 38 to 40 or 54 to 56. The background reads start the one-tick part ten cycles earlier, which hands out a different number of tags, so the random streams reach the full-rate part in another state and the race no longer happens.
+
+The case expiry_row_clear now closes test=expiry on all four hosts, after the other parts, so their stimulus is unchanged. With ticks of 256 cycles and a timeout of one rotation, the 64 tags of wheel row 0 are handed out within one tick and completed, then handed out again one rotation later right behind 48 tags of row 1, across the start of their old slot's tick. The scan at that tick finds all 64 bits stale and queues a clear, which waits behind the inserts until every one of the 64 tags is outstanding in that slot again. Every tag must then expire one rotation later, never early and never missing. The case checks its own setup too: both streams at one tag per clk_half cycle and the tags in the planned order. On a copy of the RTL with any one column of clear_allowed held at 1 the case fails on all four hosts, for each of the 64 columns, and with both streams moved 40 cycles either way it still passes clean and still fails columns 0, 7, 31 and 63. The expiry run grows from 22,322 to 32,406 clk_half edges, and the twelve runs take 7.6 s together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - 1.1 bench before the case, all and control
+     - with the case, all and control
+   * - ctt_chan
+     - 25 of 30 (mutant 17 survives), 19 of 20
+     - 26 of 30, 19 of 20 (one more proved equivalent)
+   * - ctt_top
+     - 28 of 30, 20 of 20
+     - 28 of 30, 20 of 20, coverage 830 of 830 lines and 374 of 374 branches
+
+The figures with the case are from ``signoff run signoff/ctt_chan_1_1.toml --only lock,design,bench,mutants`` and ``signoff run signoff/ctt_top_1_1.toml --only lock,design,bench,coverage,mutants`` (build/signoff/mut17_chan, build/signoff/mut17_top). The survivors are those of release 1.0: 3, 12, 13, 21 and 109 in the partition, 21 and 27 in the top. As before, the top's check could not try its survivors for equivalence or for differences that no output uses within its time. ``test=expiry +seed=5`` fails in the older one-tick part with the 1.0 and the 1.1 bench alike; the sign-off runs do not use that seed, and the cause is not yet known.

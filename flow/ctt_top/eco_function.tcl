@@ -274,7 +274,12 @@ puts [format "eco function: %d new cells placed, largest move from the first pla
   [llength $new_insts] [microns $displacement]]
 
 # Clock and scan enable of each new register: those of the nearest u_regs
-# register on a clk_half leaf of the top's tree
+# register on a clk_half leaf of the top's tree that has room. A leaf takes
+# at most two new registers, since the leaves hold 11 to 13 registers and the
+# clk_half skew across the block kept only 5.6 ps of margin in release 1.0.
+# With the nearest leaf alone, one leaf took 29 of the 64 and its slew rose
+# from 22 to 57 ps.
+set leaf_limit 2
 set neighbours {}
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -297,11 +302,16 @@ foreach inst $new_registers {
   set nearest ""
   set best 1e30
   foreach other $neighbours {
+    set leaf [[[$other findITerm CLK] getNet] getName]
+    if {[dict exists $leaf_loads $leaf] && [llength [dict get $leaf_loads $leaf]] >= $leaf_limit} continue
     set d [distance $inst $other]
     if {$d < $best} {
       set best $d
       set nearest $other
     }
+  }
+  if {$nearest eq ""} {
+    error "eco function: no clk_half leaf with room for [$inst getName]"
   }
   set clock [[$nearest findITerm CLK] getNet]
   set enable [[$nearest findITerm SE] getNet]
@@ -483,7 +493,8 @@ exec openroad -exit -no_init -threads [ord::thread_count] [file dirname [info sc
 set file [open $hold_list.wns]
 set hold_out [string trim [read $file]]
 close $file
-set new_names [lmap inst [concat $new_insts $changed_registers] {$inst getName}]
+# The timer names cells without the database's escapes
+set new_names [lmap inst [concat $new_insts $changed_registers] {string map {\\ {}} [$inst getName]}]
 set hold_misses 0
 set hold_new_misses 0
 set file [open $hold_list]
