@@ -76,11 +76,18 @@ proc named_nodes {pins} {
 # arrival, and its clock path from the level's clk_root pin
 set sinks [dict create]
 set gates 0
+set spares 0
 set unread {}
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
   if {[is_gate $pin]} {
     incr gates
+    continue
+  }
+  # A spare flop's clock pin is on a tie cell, so it has no clock by design
+  set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+  if {[llength $drivers] == 1 && [string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+    incr spares
     continue
   }
   set early [clock_arrivals $pin min]
@@ -278,6 +285,7 @@ dict for {key names} [lsort -stride 2 $groups] {
   puts $report [format "%-10s %-9s %7d %10.1f %10.1f %10.1f" $where $kind [llength $names] $earliest $latest [lindex $wide 0]]
 }
 puts $report "clock gates left out as sinks: $gates"
+puts $report "spare flops left out as sinks, their clock pins on a tie cell: $spares"
 
 progress "groups"
 

@@ -141,7 +141,10 @@ what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the registers answer only OKAY (00) or SLVERR (10), so bit 0 of each response is always 0"
 
-# Release 1.1 is an ECO on the routed database of release 1.0
+# Release 1.1 is an ECO on the routed database of release 1.0. Fill is laid
+# again around the new cells, and the placement check does not count fill.
 [frozen]
 start = "build/ctt_top/6_final.odb"
 keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
+except = ["u_regs.expiry_count*", "spare_*_sdfhx1_*"]
+reason = "the 64 EXPIRY_COUNT_N registers are new sinks on clk_half leaves of the top's tree, and the spare scan flops, clock, scan enable and inputs tied low, are new sinks to the clock tree check"
