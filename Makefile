@@ -9,6 +9,15 @@ SIGNOFF_RECORD ?= 0
 
 all: ci
 
+# The own checks and the hand-off judge the current release, 1.1: its
+# sources, layouts and sign-off outputs
+DESIGN_JSON ?= designs/ctt_top_1_1.json
+CHAN_SIGNOFF ?= build/signoff/ctt_chan_1_1
+TOP_SIGNOFF ?= build/signoff/ctt_top_1_1
+CHECK_CHAN_ODB ?= build/ctt_chan_1_1/6_final.odb
+CHECK_TOP_ODB ?= build/ctt_top_1_1/6_final.odb
+export DESIGN_JSON
+
 -include flow/flow.mk flow/top.mk flow/own_checks.mk flow/timing_checks.mk
 # Release 1.1: the ECO stages on release 1.0's databases, and its own tests
 -include flow/release.mk flow/release_chan.mk flow/release_top.mk flow/tests_1_1.mk
@@ -21,14 +30,14 @@ ci:
 model:
 	$(MAKE) -C model
 
-bench:
-	$(SIGNOFF) run signoff/ctt_top.toml --only lock,design,bench --out build/signoff/bench_top -j $(CORES)
+bench: release-1.1-sources
+	$(SIGNOFF) run signoff/ctt_top_1_1.toml --only lock,design,bench --out build/signoff/bench_top -j $(CORES)
 
-bench-chan:
-	$(SIGNOFF) run signoff/ctt_chan.toml --only lock,design,bench --out build/signoff/bench_chan -j $(CORES)
+bench-chan: release-1.1-sources
+	$(SIGNOFF) run signoff/ctt_chan_1_1.toml --only lock,design,bench --out build/signoff/bench_chan -j $(CORES)
 
-mutants:
-	$(SIGNOFF) run signoff/ctt_top.toml --only mutants --out build/signoff/mutants_top -j $(CORES)
+mutants: release-1.1-sources
+	$(SIGNOFF) run signoff/ctt_top_1_1.toml --only mutants --out build/signoff/mutants_top -j $(CORES)
 
 # Both levels from the checkout to GDS, sign-off at each level and the own
 # checks (hours; outside CI)
@@ -44,8 +53,8 @@ clean:
 # stage can start from here.
 .PHONY: handoff view-check view-check-selftest handoff-gds-selftest
 handoff view-check view-check-selftest handoff-gds-selftest:
-	$(MAKE) --no-print-directory -f flow/handoff.mk $@ CHAN_BUILD=$(CHAN_BUILD) TOP_BUILD=$(TOP_BUILD) \
-	  CHAN_VIEWS=$(CHAN_VIEWS) CHAN_SIGNOFF=$(CHAN_SIGNOFF) TOP_SIGNOFF=$(TOP_SIGNOFF)
+	$(MAKE) --no-print-directory -f flow/handoff.mk $@ CHAN_BUILD=$(CHAN_1_1_BUILD) TOP_BUILD=$(TOP_1_1_BUILD) \
+	  CHAN_VIEWS=$(CHAN_1_1_VIEWS) CHAN_SIGNOFF=$(CHAN_SIGNOFF) TOP_SIGNOFF=$(TOP_SIGNOFF)
 
 # Four-state reset check, and its self-test on a run without reset
 reset-x:
