@@ -146,5 +146,5 @@ reason = "the registers answer only OKAY (00) or SLVERR (10), so bit 0 of each r
 [frozen]
 start = "build/ctt_top/6_final.odb"
 keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["u_regs.expiry_count*", "spare_*_sdfhx1_*"]
-reason = "the 64 EXPIRY_COUNT_N registers are new sinks on clk_half leaves of the top's tree, and the spare scan flops, clock, scan enable and inputs tied low, are new sinks to the clock tree check"
+except = ["u_regs.expiry_count*", "spare_*_sdfhx1_*", "clock_branch_east", "clock_branch_west", "clock_delay_gate_2_04468"]
+reason = "the 64 EXPIRY_COUNT_N registers are new sinks on clk_half leaves of the top's tree, and the spare scan flops, clock, scan enable and inputs tied low, are new sinks to the clock tree check. The clock balance of the hold ECO swaps three cells of the tree for a smaller size or the other threshold voltage, each in its place with its sinks, which the clock tree check counts as changes"
