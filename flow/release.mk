@@ -56,12 +56,14 @@ $(TOP_1_1_BUILD)/5_eco.sig: $(TOP_1_1_BUILD)/5_route.odb $(CHAN_1_1_BUILD)/6_fin
 $(TOP_1_1_BUILD)/5_eco.odb: $(TOP_1_1_BUILD)/5_eco.sig
 	$(call timed,$(TOP_1_1_BUILD)/logs,5_eco,$(top_1_1_stage_openroad) flow/ctt_top/eco.tcl)
 
-# Fill, the database, netlist and parasitics for sign-off
+# Slew repair of the ECO's nets, fill, the database, netlist and parasitics
+# for sign-off
 $(TOP_1_1_BUILD)/6_final.sig: $(TOP_1_1_BUILD)/5_eco.odb FORCE
-	@$(SIGNATURE) $@ $< flow/ctt_top/final.tcl $(top_1_1_common)
+	@$(SIGNATURE) $@ $< $(TOP_1_1_BUILD)/5_eco.spef flow/ctt_top/eco_final.tcl flow/scripts/spares.tcl \
+	  flow/scripts/eco_route.tcl $(top_1_1_common)
 
 $(TOP_1_1_BUILD)/6_final.odb: $(TOP_1_1_BUILD)/6_final.sig
-	$(call timed,$(TOP_1_1_BUILD)/logs,6_final,$(top_1_1_stage_openroad) flow/ctt_top/final.tcl)
+	$(call timed,$(TOP_1_1_BUILD)/logs,6_final,$(top_1_1_stage_openroad) flow/ctt_top/eco_final.tcl)
 
 # GDS with the partition's 1.1 layout in its four places
 top_1_1_macro_lefs = $(gds_platform)/lef/fakeram7_256x32.lef $(gds_platform)/lef/fakeram_256x64.lef \

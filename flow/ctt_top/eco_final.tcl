@@ -1,0 +1,119 @@
+# ctt_top release 1.1 finishing: slew repair on the routed top after its
+# clock and hold ECO, then fill, supplies, the database, DEF and netlist for
+# sign-off, as flow/ctt_top/final.tcl does for release 1.0. The functional
+# ECO's cells come from synthesis without the flow's repair, so nets that
+# fan out to the 16 read data bits or the 64 counter bits of the patch broke
+# the 320 ps slew limit (79 pins at SS, 474.8 ps at worst).
+set lib_corners slow
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/../scripts/eco_route.tcl
+source [file dirname [info script]]/../scripts/spares.tcl
+
+load_stage $build/5_eco.odb $sdc_func
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_spef $build/5_eco.spef
+read_sdc $sdc_func
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+set setup_in [sta::worst_slack -max]
+report_check_types -max_slew -violators > $build/reports/6_final_slew_in.rpt
+puts [exec head -20 $build/reports/6_final_slew_in.rpt]
+
+# Repair, with the routed parasitics of the hold ECO's last extraction
+global_route -start_incremental
+repair_design -slew_margin 10
+
+# Each new buffer in the free span nearest the place that the repair chose,
+# clear of every cell and of the M1 and M2 wires, as the functional ECO's
+# cells were placed
+set new_insts {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend new_insts $inst
+  }
+}
+set points {}
+foreach inst $new_insts {
+  set box [$inst getBBox]
+  lappend points [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  $inst setPlacementStatus NONE
+}
+set free [spare_free_spans]
+foreach point $points {
+  lassign $point inst x y
+  place_in_free_span $inst free $x $y
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Nets of new and resized cells lose their wires
+set touched [dict create]
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    if {[dict get $before $name] eq [[$inst getMaster] getName]} continue
+    incr resized
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco final: [llength $new_insts] buffers added, $resized cells resized, [dict size $touched] nets rerouted"
+global_route -end_incremental
+set drc_report $build/reports/6_final_drc.rpt
+eco_detailed_route $drc_report
+set markers [llength [regexp -all -inline {violation type} [exec cat $drc_report]]]
+if {$markers > 0} {
+  error "eco final: the router left $markers markers, see $drc_report"
+}
+
+# Fill and the files for sign-off
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+save_stage $build/6_final.odb
+file copy -force $build/6_final.odb $build/final.odb
+write_def $build/final.def
+# The netlist leaves out the cells without logic: fill, decap and taps
+write_verilog -remove_cells [concat $filler_cells $tap_master] $build/final.v
+
+# Extraction drops the router's patches, so it comes after the files above.
+# The SDC's loads go in ahead of the parasitics.
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/final.spef
+read_spef $build/final.spef
+report_stage_timing $build/reports/6_final
+report_check_types -max_slew -max_capacitance -violators > $build/reports/6_final_slew_out.rpt
+puts [exec cat $build/reports/6_final_slew_out.rpt]
+puts [format "eco final: setup %.1f ps before the repair, %.1f ps after (slow, the flow's extraction)" \
+  $setup_in [sta::worst_slack -max]]
