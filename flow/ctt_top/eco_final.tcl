@@ -1,9 +1,9 @@
 # ctt_top release 1.1 finishing: slew repair on the routed top after its
 # clock and hold ECO, then fill, supplies, the database, DEF and netlist for
 # sign-off, as flow/ctt_top/final.tcl does for release 1.0. The functional
-# ECO's cells come from synthesis without the flow's repair, so nets that
-# fan out to the 16 read data bits or the 64 counter bits of the patch broke
-# the 320 ps slew limit (79 pins at SS, 474.8 ps at worst).
+# ECO's cells come from synthesis without the flow's repair, so a register
+# of release 1.0 that now also drives the patch's counter select broke the
+# 320 ps slew limit (79 pins at SS, 474.8 ps at worst).
 set lib_corners slow
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/../scripts/eco_route.tcl
@@ -25,9 +25,39 @@ set setup_in [sta::worst_slack -max]
 report_check_types -max_slew -violators > $build/reports/6_final_slew_in.rpt
 puts [exec head -20 $build/reports/6_final_slew_in.rpt]
 
-# Repair, with the routed parasitics of the hold ECO's last extraction
+# Nets of release 1.0 that the ECO gave more than 16 new loads get a
+# buffer for each group of up to 16 of them, grouped along x, so that the
+# driver sees its old loads and the buffers. In sign-off every pin over the
+# limit lay on one such net: u_regs.access_address[2] drives 14 old loads
+# and 64 of the patch's select inputs.
+set group_size 16
+set slew_buffer BUFx4_ASAP7_75t_R
 global_route -start_incremental
-repair_design -slew_margin 10
+set buffered 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL}} continue
+  set driver ""
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[string match eco_1_1_* [[$iterm getInst] getName]]} {
+      lappend new_loads $iterm
+    }
+  }
+  if {$driver eq "" || ![dict exists $before [[$driver getInst] getName]]} continue
+  if {[string match eco_1_1_* [[$driver getInst] getName]] || [llength $new_loads] <= $group_size} continue
+  set ordered [lsort -command {apply {{a b} {
+    expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+  }}} $new_loads]
+  for {set first 0} {$first < [llength $ordered]} {incr first $group_size} {
+    set group [lrange $ordered $first [expr {$first + $group_size - 1}]]
+    set pins [get_pins [lmap iterm $group {format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+    set name eco_1_1_slew_[incr buffered]
+    insert_buffer -buffer_cell $slew_buffer -net [$net getName] -load_pins $pins -buffer_name $name -net_name ${name}_net
+  }
+  puts "eco final: [$net getName], [llength $new_loads] new loads behind [expr {($first) / $group_size}] buffers"
+}
 
 # Each new buffer in the free span nearest the place that the repair chose,
 # clear of every cell and of the M1 and M2 wires, as the functional ECO's
