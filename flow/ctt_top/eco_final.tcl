@@ -34,6 +34,7 @@ set group_size 16
 set slew_buffer BUFx4_ASAP7_75t_R
 global_route -start_incremental
 set buffered 0
+set handled [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ni {SIGNAL}} continue
   set driver ""
@@ -55,8 +56,60 @@ foreach net [$block getNets] {
     set pins [get_pins [lmap iterm $group {format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
     set name eco_1_1_slew_[incr buffered]
     insert_buffer -buffer_cell $slew_buffer -net [$net getName] -load_pins $pins -buffer_name $name -net_name ${name}_net
+    dict set handled ${name}_net 1
   }
+  dict set handled [$net getName] 1
   puts "eco final: [$net getName], [llength $new_loads] new loads behind [expr {($first) / $group_size}] buffers"
+}
+
+# A net still over the limit in either mode, scan enable and test mode free,
+# gets a buffer halfway between its driver and the loads over the limit.
+# In release 1.0 the wire from u_chan3's scan_out[0] to the scan_out[8]
+# port buffer met the limit by 4.8 ps in shift, and the ECO's reroutes took
+# it 26.8 ps over.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+report_check_types -max_slew -violators > $build/reports/6_final_slew_left.rpt
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+set slew_loads [dict create]
+foreach line [split [exec cat $build/reports/6_final_slew_left.rpt] "\n"] {
+  if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
+  set inst [$block findInst [string map [list "\[" "\\\[" "\]" "\\\]"] $inst_name]]
+  if {$inst eq "NULL"} {
+    error "eco final: no instance $inst_name over the slew limit"
+  }
+  set iterm [$inst findITerm $pin_name]
+  dict lappend slew_loads [[$iterm getNet] getName] $iterm
+}
+dict for {net_name loads} $slew_loads {
+  if {[dict exists $handled $net_name]} continue
+  set net [$block findNet $net_name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    error "eco final: $net_name over the slew limit has no driving pin"
+  }
+  set box [$driver getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set lx 0.0
+  set ly 0.0
+  foreach iterm $loads {
+    set box [$iterm getBBox]
+    set lx [expr {$lx + ([$box xMin] + [$box xMax]) / 2.0}]
+    set ly [expr {$ly + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set name eco_1_1_slew_[incr buffered]
+  set pins [get_pins [lmap iterm $loads {format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+  insert_buffer -buffer_cell $slew_buffer -net $net_name -load_pins $pins -buffer_name $name -net_name ${name}_net
+  set buffer [$block findInst $name]
+  $buffer setLocation [expr {round(($x + $lx / [llength $loads]) / 2)}] [expr {round(($y + $ly / [llength $loads]) / 2)}]
+  puts "eco final: $net_name, [llength $loads] loads over the slew limit behind $name"
 }
 
 # Each new buffer in the free span nearest the place that the repair chose,
