@@ -64,9 +64,6 @@ foreach net [$block getNets] {
 
 # A net still over the limit in either mode, scan enable and test mode free,
 # gets a buffer halfway between its driver and the loads over the limit.
-# In release 1.0 the wire from u_chan3's scan_out[0] to the scan_out[8]
-# port buffer met the limit by 4.8 ps in shift, and the ECO's reroutes took
-# it 26.8 ps over.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 report_check_types -max_slew -violators > $build/reports/6_final_slew_left.rpt
@@ -81,6 +78,28 @@ foreach line [split [exec cat $build/reports/6_final_slew_left.rpt] "\n"] {
   }
   set iterm [$inst findITerm $pin_name]
   dict lappend slew_loads [[$iterm getNet] getName] $iterm
+}
+# So does the wire from a partition's scan_out pin to its port buffer where
+# it runs over 200 um, which the partition's func view, without scan arcs,
+# leaves untimed here. In release 1.0 the wire from u_chan3's scan_out[0]
+# to the scan_out[8] buffer (259 um) met the limit by 4.8 ps in shift, and
+# sign-off of 1.1 read it 26.8 ps over.
+set scan_wire_limit [dbu 200]
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]]} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set load [[$iterm getInst] findITerm A]
+    if {$load eq "NULL"} continue
+    foreach source [[$load getNet] getITerms] {
+      if {![$source isOutputSignal] || [[[$source getInst] getMaster] getName] ne $chan_master} continue
+      set from [$source getBBox]
+      set to [$load getBBox]
+      if {abs([$from xMin] - [$to xMin]) + abs([$from yMin] - [$to yMin]) > $scan_wire_limit} {
+        dict lappend slew_loads [[$load getNet] getName] $load
+      }
+    }
+  }
 }
 dict for {net_name loads} $slew_loads {
   if {[dict exists $handled $net_name]} continue
