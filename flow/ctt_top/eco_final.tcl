@@ -126,9 +126,14 @@ dict for {net_name loads} $slew_loads {
   set name eco_1_1_slew_[incr buffered]
   set pins [get_pins [lmap iterm $loads {format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
   insert_buffer -buffer_cell $slew_buffer -net $net_name -load_pins $pins -buffer_name $name -net_name ${name}_net
-  set buffer [$block findInst $name]
+  # The buffer is the new driver of the loads, whatever name the command gave it
+  foreach iterm [[[lindex $loads 0] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
   $buffer setLocation [expr {round(($x + $lx / [llength $loads]) / 2)}] [expr {round(($y + $ly / [llength $loads]) / 2)}]
-  puts "eco final: $net_name, [llength $loads] loads over the slew limit behind $name"
+  puts "eco final: $net_name, [llength $loads] loads over the slew limit behind [$buffer getName]"
 }
 
 # Each new buffer in the free span nearest the place that the repair chose,
