@@ -39,7 +39,7 @@ ctt_top is a hard block of 497.45 x 198.99 um with one clock pin. It holds four 
      - this page and doc/interface.rst
      -
 
-Figures on this page come from release 1.0 (commit 04e5208, runs/release_1_0.rst): the routed databases of both levels, their sign-off outputs, the hand-off built from them and the project's own checks on them.
+Figures on this page come from release 1.1 (runs/release_1_1.rst) unless a line says otherwise: the routed databases of both levels, their sign-off outputs, the hand-off built from them and the project's own checks on them. Release 1.1 keeps release 1.0's outline, pins, port budgets and constraints. It adds the EXPIRY_COUNT_N registers (doc/interface.rst), spare cells in both levels for later fixes in metal alone (doc/plan.rst, Spare cells), and timing models that carry the on-chip variation.
 
 Outline and pins
 ----------------
@@ -108,7 +108,7 @@ Clocks
 
 clk_root is the block's one clock pin: 850 MHz (1176.5 ps) in func and 200 MHz in shift. Every other clock is made inside from clk_root by a clock gate, so each of its rising edges is a clk_root rising edge (see Clocks and phases in doc/interface.rst). The chip only has to deliver clk_root with its own skew and jitter budget to the one pin at the middle of the north edge. The block's H-tree and the trees below the gates balance every leaf to one latency.
 
-The insertion delay below is counted from the clk_root pin to the register clock pins, with the 5% derate applied early (first figure) and late (second). It comes from ``make clock-report`` on the sign-off outputs of release 1.0, in func, at SS (the run's own step) and at FF (``make clock-report CLOCK_CORNERS=FF TIMING_MODES=func`` on the same outputs). In shift every clock is clk_root, and the SS figures of shift equal those of func.
+The insertion delay below is counted from the clk_root pin to the register clock pins, with the 5% derate applied early (first figure) and late (second). It comes from ``make clock-report`` on the sign-off outputs of release 1.1, in func, at SS (the run's own step) and at FF (``make clock-report CLOCK_CORNERS=FF TIMING_MODES=func`` on the same outputs). In shift every clock is clk_root, and the SS figures of shift equal those of func.
 
 .. list-table::
    :header-rows: 1
@@ -121,25 +121,25 @@ The insertion delay below is counted from the clk_root pin to the register clock
    * - clk_root
      - block pin
      - phase counters, gate enables, reset pipeline, phase outputs
-     - 395.2 to 467.8
-     - 230.1 to 289.9
+     - 394.9 to 474.0
+     - 230.1 to 290.8
    * - clk_core
      - a gate in each partition
      - matcher, record banks, free list, tag state
-     - 428.0 to 517.4
-     - 268.7 to 328.7
+     - 433.8 to 523.6
+     - 270.5 to 329.6
    * - clk_half
      - a gate in each partition and one in the top
      - tag requests, lookups, wheel writes, event queue; AXI, function table, event log
-     - 414.9 to 517.8
-     - 235.8 to 324.2
+     - 420.7 to 528.1
+     - 238.9 to 325.1
    * - clk_qtr
      - a gate in each partition
      - tick counter, wheel scan
-     - 435.4 to 511.9
-     - 267.8 to 319.7
+     - 441.2 to 518.0
+     - 269.6 to 320.7
 
-The limits are 595 ps for clk_core and 715 ps for the divided clocks at SS. The top's ECO balances the partitions' trunk and the top's clk_half against each other at SS (runs/ctt_top_eco_flat.rst), where the block's skew limit is judged; at FF the top's clk_half registers come about 26 ps before the partitions'. In shift every gate is held open by test_mode, and all four clocks are clk_root.
+The limits are 595 ps for clk_core and 715 ps for the divided clocks at SS. The top's ECO balances the partitions' trunk and the top's clk_half against each other at SS (runs/ctt_top_eco_flat.rst), where the block's skew limit is judged, and not at FF. In shift every gate is held open by test_mode, and all four clocks are clk_root.
 
 Phase outputs
 ~~~~~~~~~~~~~
@@ -323,7 +323,7 @@ Agreement with flat timing
 
 ``make view-check`` times every port of a level flat on the routed netlists with SPEF and the level's generated clocks (scripts/view_check.tcl, SIDE=flat), with the constraints' derates and without. It then times the models alone under a wrapper (SIDE=view), with the same clock pin, port delays of 0 ps, 4 fF loads and no drivers. The hand-off pair is read as the max and the min library and timed with the derates on the design around it and 1.0 on its own instance, as a chip team loads it. A nominal pair, written by the same session without derates, is timed without derates, to show how far the models follow the netlist. It is kept with the hand-off's work files and is not handed off. From each port's worst slack the check derives the arc of the model's own kind and compares them per class. A class fails where any port differs by more than 10 ps, or is timed on one side only. ``make view-check-selftest`` gives the check two wrong pairs for the partition in func at SS, and it must fail both: the FF pair as the nominal pair fails the nominal setup class (by 261.0 ps), and the nominal pair as the hand-off pair, which is what the models of release 1.0 were, fails the derated setup class (by 58.5 ps).
 
-The table gives the worst difference (model minus flat, ps) of each class over all ports, from ``make view-check`` on the routed databases and sign-off outputs of release 1.0 with the models described here (run record Timing models with on-chip variation inside). func and shift give the same figures to within 0.1 ps.
+The table gives the worst difference (model minus flat, ps) of each class over all ports, from ``make view-check`` on the routed databases and sign-off outputs of release 1.0 with the models described here (run record Timing models with on-chip variation inside). func and shift give the same figures to within 0.1 ps. On release 1.1's partition and on its top before the top's last slew repair, every class passed again in both modes at SS and FF, the worst within 0.5 ps (runs/release_1_1.rst).
 
 .. list-table::
    :header-rows: 1
@@ -391,19 +391,19 @@ The requirements allow 3% static IR drop per rail. Since the drops of the levels
      - run
    * - static IR drop, top
      - 2.31% (16.1 mV) on VDD, 2.20% (15.4 mV) on VSS, against 2.5%
-     - signoff ir of ctt_top, release 1.0
+     - signoff ir of ctt_top, release 1.1
    * - static IR drop, each partition
      - 0.17% (1.17 mV) on VSS, 0.16% on VDD, against 0.5%
-     - signoff ir of ctt_chan, release 1.0
+     - signoff ir of ctt_chan, release 1.1
    * - power of one partition, func, full load, TT
-     - 27.8 mW, of which 10.5 mW in its memories (estimate)
-     - signoff power of ctt_chan, release 1.0, activity of the sustained workload
+     - 27.7 mW, of which 10.5 mW in its memories (estimate)
+     - signoff power of ctt_chan, release 1.1, activity of the sustained workload
    * - power of the block, func, full load, TT
-     - 126.2 mW, of which 121.4 mW in the partitions and the top's memories (estimate)
-     - signoff power of ctt_top, release 1.0
+     - 126.0 mW, with the partitions and the top's memories (estimate)
+     - signoff power of ctt_top, release 1.1
    * - idle standard-cell power of a partition against full load, SS
-     - 4.25% (0.69 mW against 16.16 mW)
-     - make idle-power, release 1.0
+     - 4.46% (0.72 mW against 16.20 mW)
+     - make idle-power, release 1.1
    * - power in shift
      - not measured
      -
@@ -413,7 +413,7 @@ The memory figures use the requirements' power per macro and the kit's typical-o
 Scan
 ----
 
-The block has ten scan chains at its pins, from scan_in[K] to scan_out[K]. Chains 0 and 1 are in the top, and chains 2N + 2 and 2N + 3 in partition N. To shift, the chip holds test_mode and scan_en at 1 and runs clk_root at up to 200 MHz. test_mode opens every clock gate, so all internal clocks are clk_root. Each scan flop passes its data through its QN output, so a chain inverts when it holds an odd number of them. The lengths and polarities come from the routed databases of release 1.0, and ``make scan-shift`` shifts a pattern through every chain in simulation.
+The block has ten scan chains at its pins, from scan_in[K] to scan_out[K]. Chains 0 and 1 are in the top, and chains 2N + 2 and 2N + 3 in partition N. To shift, the chip holds test_mode and scan_en at 1 and runs clk_root at up to 200 MHz. test_mode opens every clock gate, so all internal clocks are clk_root. Each scan flop passes its data through its QN output, so a chain inverts when it holds an odd number of them. The lengths and polarities come from the routed databases of release 1.1, and ``make scan-shift`` shifts a pattern through every chain in simulation. Release 1.1 put the 64 EXPIRY_COUNT_N registers into chain 1, which held 1,778 flops in release 1.0. The spare flops are in no chain.
 
 .. list-table::
    :header-rows: 1
@@ -423,11 +423,16 @@ The block has ten scan chains at its pins, from scan_in[K] to scan_out[K]. Chain
      - length (flops)
      - polarity scan_in to scan_out
      - lockup latches
-   * - 0, 1
+   * - 0
      - top
-     - 1,778 each
+     - 1,778
      - true
-     - 1 in chain 0
+     - 1
+   * - 1
+     - top
+     - 1,842
+     - true
+     - none
    * - 2, 4, 6, 8
      - partitions 0 to 3, first chain
      - 3,605 each
@@ -444,7 +449,7 @@ A block reset must follow every shift, since the phase counters hold scan data. 
 Open items
 ----------
 
-Release 1.0 (runs/release_1_0.rst) says SIGNOFF PASS at both levels, and every own check passes on its layouts. signoff/pending holds what is still open, and these are the items and margins that bear on integration:
+Release 1.1 (runs/release_1_1.rst) says SIGNOFF PASS at both levels, and every own check passes on its layouts. signoff/pending holds no item. These margins bear on integration:
 
 .. list-table::
    :header-rows: 1
@@ -452,15 +457,15 @@ Release 1.0 (runs/release_1_0.rst) says SIGNOFF PASS at both levels, and every o
    * - item
      - figure
      - effect at the chip
-   * - views against flat timing
-     - no OCV inside the models and no earliest clock-to-output arc (see Agreement with flat timing)
-     - the chip adds derates and a hold margin at the block's outputs
+   * - clk_half skew across the block
+     - 99.0 ps at SS against 100 ps
+     - none at the ports
    * - hold at FF in flat timing, func and shift
-     - met by 4.2 ps (h1_treq_desc[5] into u_chan1's allocator); sign-off on the partition's views reads the top's hold at +8.1 ps
-     - the minimum input budget of 0 ps at the hN_treq ports stands with 4.2 ps inside the block
+     - met by 6.3 ps (into u_chan1's clk_half registers); sign-off on the partition's views reads the top's hold at +8.1 ps
+     - the minimum input budget of 0 ps at the ports stands with that margin inside the block
    * - setup margin inside the partition
      - +1.0 ps at SS on treq_phase (clk_root)
-     - the output budget of hN_treq_phase is met with 1.0 ps inside the partition; at the block's pin the top reads +39.1 ps on h1_treq_phase
-   * - clk_half skew across the block
-     - 94.4 ps at SS against 100 ps
-     - none at the ports
+     - the output budget of hN_treq_phase is met with 1.0 ps inside the partition; at the block's pin the top reads +33.2 ps on h3_treq_phase
+   * - views against flat timing
+     - checked on release 1.1's partition and on its top before the last slew repair, which added ten buffers inside the top and none at a port
+     - none expected; the check was not run again on the final hand-off

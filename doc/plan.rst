@@ -564,8 +564,8 @@ Release 1.1 stages (flow/release.mk, flow/release_chan.mk, flow/release_top.mk):
      - build/ctt_top_1_1/5_route.odb
      - build/ctt_top_1_1/5_eco.odb
    * - ctt_top
-     - fill, netlist and parasitics
-     - flow/ctt_top/final.tcl, as in 1.0
+     - slew repair, fill, netlist and parasitics
+     - flow/ctt_top/eco_final.tcl, whose finishing steps are those of flow/ctt_top/final.tcl
      - build/ctt_top_1_1/5_eco.odb
      - build/ctt_top_1_1/6_final.odb
 
@@ -581,7 +581,7 @@ Functional ECO of release 1.1
 
 No tool computes a functional patch, so the ECO stage finds the change itself (flow/scripts/eco_cones.py). It maps both synthesized netlists to a cut form, in which every register's output is an input and every register's next state an output, and proves each next state of the new netlist against the old one with Yosys's equiv_simple. Every point but 18 is proven equal, and 64 registers are new. The new registers' fan-in cones are copied from the new netlist into the routed top as new cells. Copying the cones of the 18 changed registers as well would have brought in the whole read multiplexer of ctt_regs again (1,147 cells), so they take a patch instead: eco/1.1/ctt_regs_patch.v computes their new next state from the present one, which is zero read data and SLVERR at 0x0080 to 0x008C in release 1.0, and the new counters. The stage maps the patch with the synthesis's own ABC settings and proves the 1.0 netlist with the patch against the new netlist at the 18 registers before it changes the database. Sign-off's equiv then proves the routed netlist against the new synthesized netlist, and its rtl check against the new RTL.
 
-The new cells go to free sites near the pins that they connect to, where no M1 or M2 wire passes, so that no routed net is disturbed. Cells of release 1.0 keep their places, and none is removed. The new registers are scan flops on the clk_half leaf of their nearest ctt_regs register, spliced into top chain 1 between clk_half registers by the least added wire, and only the nets whose pins changed are routed again.
+The new cells go to free sites near the pins that they connect to, where no M1 or M2 wire passes, so that no routed net is disturbed. The cells come from synthesis without the flow's repair, so the finishing stage puts a buffer in front of every group of 16 new loads on a release 1.0 net (u_regs.access_address[2] and [3] drive 64 and 17 of the patch's inputs), and halfway along each partition scan_out wire over 200 um, which the ECO's reroutes had taken over the slew limit in shift. Cells of release 1.0 keep their places, and none is removed. The new registers are scan flops on the clk_half leaf of their nearest ctt_regs register, spliced into top chain 1 between clk_half registers by the least added wire, and only the nets whose pins changed are routed again.
 
 Spare cells
 ~~~~~~~~~~~

@@ -146,3 +146,23 @@ One row per run that reached a stage. Figures are at SS with 5% OCV unless a row
      - none
      - 0 router markers, 0 deck markers
      - 3,262 top cells as sign-off counts them, 64,326 memories and partitions, 98,987 die
+   * - ctt_chan release 1.1 (runs/release_1_1.rst, runs/ctt_chan_spares.rst)
+     - ctt_chan
+     - a5893f7, on release 1.0's routed partition
+     - spare cells and their tie nets routed, fill, GDS; signoff run: SIGNOFF PASS, frozen against 1.0
+     - +1.0 (treq_phase, clk_root); TT +35.2, FF +54.4
+     - 0
+     - +8.6 at FF (cpl_hdr[8]); SS +33.6, TT +16.0
+     - none
+     - 0 router markers, 0 deck markers
+     - 6,455 standard cells as sign-off counts them, 1,685 memories, 15,555 die
+   * - ctt_top release 1.1 (runs/release_1_1.rst, runs/ctt_top_eco_function.rst)
+     - ctt_top
+     - bf5a843, on release 1.0's routed top and the partition of the row above
+     - functional ECO, spare cells, clock balance and hold ECO, slew repair, fill, GDS; signoff run: SIGNOFF PASS, frozen against 1.0
+     - +33.2 (h3_treq_phase output); TT +72.0, FF +94.4; flat +28.4 (clk_root)
+     - 0
+     - +8.1 at FF on the partition's views; flat +6.3 at FF (u_chan1)
+     - none
+     - 0 router markers, 0 deck markers
+     - 3,415 top cells as sign-off counts them, 64,326 memories and partitions, 98,987 die
