@@ -70,7 +70,7 @@ The installed `signoff` command is the project's sign-off and is required. So ar
 
     bash .ci/run
 
-runs `make ci` (scripts/ci_checks.sh): it makes release 1.1's sources (build/1.1), then three groups side by side at pinned thread counts. The function group runs lock, design, bench, coverage and mutants of the top on release 1.1 (6 threads). The partition group runs the partition's lock, design and bench on release 1.1, release 1.0's bench on its own sources, then the partition through global placement and scan stitch with its floorplan checks and their self-test, and the early constraint checks (4 threads). The third group runs the four-state reset simulation and its self-test, the saturation test of EXPIRY_COUNT_N on ctt_regs and its self-test, the top's synthesis of release 1.1 and its early constraint checks (2 threads). In a clean clone of commit 8ac5f18 with an empty HOME and no flow variables set, it passed 13 of 13 steps in about 23 minutes with the groups at 3, 2 and 1 threads, beside the top's ECO stage. Memory is its limit: the top's mutant proofs take up to 21 GB each, and the kernel stopped one of them for memory in that run, as the check allows.
+runs `make ci` (scripts/ci_checks.sh): it makes release 1.1's sources (build/1.1), then three groups side by side at pinned thread counts. The function group runs lock, design, bench, coverage and mutants of the top on release 1.1 (6 threads). The partition group runs the partition's lock, design and bench on release 1.1, release 1.0's bench on its own sources, then the partition through global placement and scan stitch with its floorplan checks and their self-test, and the early constraint checks (4 threads). The third group runs the four-state reset simulation and its self-test, the saturation test of EXPIRY_COUNT_N on ctt_regs and its self-test, the top's synthesis of release 1.1 and its early constraint checks (2 threads). In a clean clone of commit 6de0549 with an empty HOME and no flow variables set, it passed 13 of 13 steps in 16.5 minutes on this 15-core machine, beside the hand-off's model sessions (an earlier clean clone, of 8ac5f18, passed in about 23 minutes with the groups at 3, 2 and 1 threads beside the top's ECO stage). Memory is its limit: the top's mutant proofs take up to 21 GB each, and in that earlier run the kernel stopped one of them for memory, as the check allows.
 
 ## Build
 
