@@ -323,7 +323,7 @@ Agreement with flat timing
 
 ``make view-check`` times every port of a level flat on the routed netlists with SPEF and the level's generated clocks (scripts/view_check.tcl, SIDE=flat), with the constraints' derates and without. It then times the models alone under a wrapper (SIDE=view), with the same clock pin, port delays of 0 ps, 4 fF loads and no drivers. The hand-off pair is read as the max and the min library and timed with the derates on the design around it and 1.0 on its own instance, as a chip team loads it. A nominal pair, written by the same session without derates, is timed without derates, to show how far the models follow the netlist. It is kept with the hand-off's work files and is not handed off. From each port's worst slack the check derives the arc of the model's own kind and compares them per class. A class fails where any port differs by more than 10 ps, or is timed on one side only. ``make view-check-selftest`` gives the check two wrong pairs for the partition in func at SS, and it must fail both: the FF pair as the nominal pair fails the nominal setup class (by 261.0 ps), and the nominal pair as the hand-off pair, which is what the models of release 1.0 were, fails the derated setup class (by 58.5 ps).
 
-The table gives the worst difference (model minus flat, ps) of each class over all ports, from ``make view-check`` on the routed databases and sign-off outputs of release 1.0 with the models described here (run record Timing models with on-chip variation inside). func and shift give the same figures to within 0.1 ps. On release 1.1's partition and on its top before the top's last slew repair, every class passed again in both modes at SS and FF, the worst within 0.5 ps (runs/release_1_1.rst).
+The table gives the worst difference (model minus flat, ps) of each class over all ports, from ``make view-check`` on the routed databases and sign-off outputs of release 1.0 with the models described here (run record Timing models with on-chip variation inside). func and shift give the same figures to within 0.1 ps. On release 1.1's final hand-off every class passes again in both modes at SS and FF, the worst within 0.5 ps (runs/release_1_1.rst).
 
 .. list-table::
    :header-rows: 1
@@ -466,6 +466,3 @@ Release 1.1 (runs/release_1_1.rst) says SIGNOFF PASS at both levels, and every o
    * - setup margin inside the partition
      - +1.0 ps at SS on treq_phase (clk_root)
      - the output budget of hN_treq_phase is met with 1.0 ps inside the partition; at the block's pin the top reads +33.2 ps on h3_treq_phase
-   * - views against flat timing
-     - checked on release 1.1's partition and on its top before the last slew repair, which added ten buffers inside the top and none at a port
-     - none expected; the check was not run again on the final hand-off

@@ -119,9 +119,9 @@ The spare flops are left out of the clock figures and counted: 40 in the partiti
 
 The idle ratio moved from 4.25% to 4.46%: the bench of release 1.1 drives the partition's activity, and the partition now holds 540 tied spare and tie cells, whose leakage counts at SS.
 
-``make handoff`` wrote 63 files into build/handoff, with a max and a min library for each level, mode and corner, and wrote the top's files again from the final layouts after the last slew repair. ``make view-check`` was run on release 1.1's hand-off before the top's last slew repair: every one of its 64 classes passes in both modes at SS and FF, the worst within 0.5 ps (ctt_chan SS, latest output with derates). The repair added ten buffers inside the top and none at a port; the check was not run again on the final hand-off.
+``make handoff`` wrote 63 files into build/handoff, with a max and a min library for each level, mode and corner, and wrote the top's files again from the final layouts after the last slew repair. ``make view-check`` on the final hand-off (build/checks_final/view_check): every one of its 64 classes passes in both modes at SS and FF, the worst within 0.5 ps (ctt_chan func SS, latest output with derates). It had passed the same way on the hand-off from before the top's last slew repair.
 
 Not run
 -------
 
-``signoff run --release`` of release 1.1 at either level, the view check on the final hand-off, power in shift mode, and a metal-only fix that uses the spares.
+``signoff run --release`` of release 1.1 at either level, power in shift mode, and a metal-only fix that uses the spares.

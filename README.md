@@ -48,7 +48,7 @@ Figures come from the sign-off runs with --record of build/signoff/ctt_chan_1_1 
 | four-state reset simulation | no unknown control output | pass | make reset-x |
 | EXPIRY_COUNT_N saturation | stops at 0xFFFF | pass, and fails against a limit of 0xFFFE | make expiry-saturation |
 | power on the workload, TT | (recorded) | ctt_chan 27.75 mW; ctt_top 126.0 mW | signoff power |
-| timing models against flat timing at the ports | within 10 ps (own tolerance) | every class within 0.5 ps, with the derates and without, both modes at SS and FF (release 1.1's partition; its top before the last slew repair) | make view-check |
+| timing models against flat timing at the ports | within 10 ps (own tolerance) | every class within 0.5 ps, with the derates and without, both modes at SS and FF, on the final hand-off | make view-check |
 
 Figures that rest on the memories' typical-only views are estimates.
 
@@ -57,7 +57,7 @@ Figures that rest on the memories' typical-only views are estimates.
 Nothing stands in signoff/pending. These weaknesses pass and are listed so that they are not lost:
 
 - The block's clk_half skew is 99.0 ps against 100: the new registers' loads on the top's clk_half leaves took it to 109.2 ps before the clock balance (runs/ctt_top_eco_function.rst), and the last slew repair moved it from 97.6 to 99.0 ps. The partition meets setup at SS by 1.0 ps (treq_phase output, as in release 1.0), and flat hold at FF keeps 6.3 ps.
-- The view check's derated setup and hold agree partly by construction: the model session takes them from the same port slacks as the check's flat side (runs/timing_models.rst). The check was run on release 1.1's partition and on the top before its last slew repair, which added ten buffers inside the top; the hand-off in build/handoff is built from the final layouts.
+- The view check's derated setup and hold agree partly by construction: the model session takes them from the same port slacks as the check's flat side (runs/timing_models.rst).
 - The saturation of EXPIRY_COUNT_N is tested on ctt_regs alone with a forced start value, outside the sign-off bench, so a mutant on its compare would survive the sign-off's mutant check. ``test=expiry +seed=5`` fails in an older part of the expiry test with release 1.0's and 1.1's bench alike; the sign-off does not use that seed.
 - Surviving mutants (runs/mutants.rst): ctt_chan 12 (the wheel RAM's write enable), with 3, 13, 21 and 109 equivalent at the ports; ctt_top 27 survives and 21 is equivalent. In the top's check Yosys was stopped for memory before it could try its survivors for equivalence.
 - Not run for release 1.1: ``signoff run --release``, power in shift mode, and a metal-only fix that uses the spares.
