@@ -496,7 +496,7 @@ RTL freeze
 
 The RTL was frozen at commit 429dede. The first routed runs of both levels (runs/ctt_chan_route.rst, runs/ctt_top_final.rst) called for no RTL change. From then on an RTL change needs a reason from a report, a review or a failing test, and the die outline of 497.45 x 198.99 um (98,987 um2) stands beside the specification's limits.
 
-One change has been made since. A testbench case that holds hN_treq_valid high into host resets failed at both levels, because a hand-out in the first cycle of a host reset took a lookup credit whose lookup was never sent (runs/credit_leak.rst). Commit fe19002 gates the hand-out with the reset. The layouts of both levels that the latest sign-off runs judged were built from the RTL of 429dede, so they don't hold this fix until the partition is rebuilt from synthesis.
+One change has been made since. A testbench case that holds hN_treq_valid high into host resets failed at both levels, because a hand-out in the first cycle of a host reset took a lookup credit whose lookup was never sent (runs/credit_leak.rst). Commit fe19002 gates the hand-out with the reset. Release 1.0 was built from synthesis after it, so every released layout holds the fix.
 
 Releases
 --------
