@@ -77,13 +77,13 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=random",
       "+test=random +seed=11",
       "+test=expiry +seed=5",
       "+test=race",
       "+test=host_reset",
       "+test=block_reset",
       "+test=axi +seed=32",
+      "+test=axi +seed=300",
       "+test=backpressure",
       "+test=contract",
       "+test=one_parity"

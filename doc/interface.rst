@@ -297,7 +297,7 @@ Expiry and quarantine
 
 Each partition counts ticks on clk_qtr. A tick is TICK_DIVIDER + 1 clk_qtr cycles. A new TICK_DIVIDER applies from the next tick, and the tick in progress keeps its old length. The tick count is 21 bits wide and wraps. A host reset clears its partition's count, and the block reset clears every count.
 
-An outstanding tag with deadline d expires during tick d: an expiry event is raised while the count reads d, unless the event path is held up, the record banks are busy with completions or more tags fall due in one tick than the scanner can check in it, in which case it comes later and is never lost. The scanner checks every outstanding or quarantined tag of the slot whose function has a timeout, one tag at a time and at most one every four clk_core cycles, so a tick of TICK_DIVIDER + 1 clk_qtr cycles has room for TICK_DIVIDER + 1 checks. A quarantined tag is checked again at each rotation until its quarantine ends. The event path is held up when the partition's event queue has fewer than two free entries, which happens when the log is full or when the hosts together raise events faster than one per clk_half cycle, the rate at which the log drains. An expiry that is held up can come a wheel rotation or more after its tick. It never expires before tick d. A timeout of T ticks therefore ends between T - 1 and T ticks after the tag was handed out, plus the lookup time. Timeouts are 1 to 2^20 - 1 ticks. A timeout of 0 expires within 16 ticks.
+An outstanding tag with deadline d expires during tick d: an expiry event is raised while the count reads d, unless the event path is held up, the record banks are busy with completions or more tags fall due in one tick than the scanner can check in it, in which case it comes later and is never lost. The scanner checks every outstanding or quarantined tag of the slot whose function has a timeout, one tag at a time and at most one every four clk_core cycles, so a tick of TICK_DIVIDER + 1 clk_qtr cycles has room for TICK_DIVIDER + 1 checks. A quarantined tag is checked again at each rotation and returns to the free order at the first check after its quarantine ends, so its return can be held up in the same ways as an expiry. The event path is held up when the partition's event queue has fewer than two free entries, which happens when the log is full or when the hosts together raise events faster than one per clk_half cycle, the rate at which the log drains. An expiry that is held up can come a wheel rotation or more after its tick. It never expires before tick d. A timeout of T ticks therefore ends between T - 1 and T ticks after the tag was handed out, plus the lookup time. Timeouts are 1 to 2^20 - 1 ticks. A timeout of 0 expires within 16 ticks.
 
 An expired tag stays quarantined for QUARANTINE x 16 ticks (QUARANTINE = 0 acts as 1) and then returns to the free order. A completion for it in that time is late: it raises a late event and is never delivered. A completion that arrives after the tag has been handed out again can't be told from one for the new read, and is handled as one.
 

@@ -1,7 +1,62 @@
 diff -ruN a/tb/ctt_ref_pkg.sv b/tb/ctt_ref_pkg.sv
 --- a/tb/ctt_ref_pkg.sv
 +++ b/tb/ctt_ref_pkg.sv
-@@ -1196,6 +1196,17 @@
+@@ -413,6 +413,7 @@
+     longint exp_lo[TAGS];
+     longint exp_hi[TAGS];
+     longint backlog_mark[TAGS];
++    longint release_mark[TAGS];
+     bit deadline_known[TAGS];
+     longint deadline_lo[TAGS];
+     longint deadline_hi[TAGS];
+@@ -699,6 +700,14 @@
+       set_busy(-1, e);
+     endfunction
+ 
++    // The release is the scanner's check at the end of the quarantine, so it
++    // waits behind a busy event path as an expiry does
++    function longint release_bound(int idx);
++      if (rel_hi[idx] == FOREVER) return FOREVER;
++      return rel_hi[idx] + 2 * (event_backlog_edges - release_mark[idx])
++             + ((event_backlog_edges > release_mark[idx]) ? 16 * ticks.l_max : 0);
++    endfunction
++
+     function void release_tag(int idx, longint e);
+       state[idx] = S_FREE;
+       free_lo[idx] = rel_lo[idx];
+@@ -834,7 +843,10 @@
+         return;
+       end
+       if (state[idx] == S_PENDING && n >= out_edge[idx]) state[idx] = S_OUT;
+-      if (state[idx] == S_QUAR && n > rel_hi[idx]) release_tag(idx, n);
++      if (state[idx] == S_QUAR && n > release_bound(idx)) begin
++        rel_hi[idx] = release_bound(idx);
++        release_tag(idx, n);
++      end
+       case (state[idx])
+         S_FREE: cands.push_back(S_FREE);
+         S_PENDING: begin
+@@ -1084,6 +1096,7 @@
+         expiries++;
+         expired[idx] = 1;
+         expired_edge[idx] = e;
++        release_mark[idx] = event_backlog_edges;
+         state[idx] = S_QUAR;
+         busy_change = e;
+         // quarantine ends QUARANTINE x 16 ticks after the deadline
+@@ -1147,7 +1160,10 @@
+       while (stale.size() > 0 && stale[0].keep_until < e) void'(stale.pop_front());
+       for (int i = 0; i < TAGS; i++) begin
+         if (state[i] == S_PENDING && e >= out_edge[i]) state[i] = S_OUT;
+-        if (state[i] == S_QUAR && e > rel_hi[i] && unresolved[i] == null) release_tag(i, e);
++        if (state[i] == S_QUAR && unresolved[i] == null && e > release_bound(i)) begin
++          rel_hi[i] = release_bound(i);
++          release_tag(i, e);
++        end
+         if (strict_expiry && state[i] == S_OUT && must_expire[i] && !expired[i] && exp_hi[i] != FOREVER
+             && unresolved[i] == null && e > exp_hi[i]) begin
+           // Past its window the expiry may still wait behind events that the log
+@@ -1196,6 +1212,17 @@
        return w;
      endfunction
  
@@ -19,7 +74,7 @@ diff -ruN a/tb/ctt_ref_pkg.sv b/tb/ctt_ref_pkg.sv
      // expiries due by edge e that were not seen
      function int overdue(longint e);
        int w;
-@@ -1299,7 +1310,10 @@
+@@ -1299,7 +1326,10 @@
        value[i] = w.after;
        history = hist[i];
        history.q.push_back(w);
