@@ -53,8 +53,8 @@ clean:
 # sign-off outputs (after make signoff), and the check of the Liberty views
 # against flat timing. They run in a make of their own, so that no layout
 # stage can start from here.
-.PHONY: handoff view-check view-check-selftest handoff-gds-selftest
-handoff view-check view-check-selftest handoff-gds-selftest:
+.PHONY: handoff handoff-chan view-check view-check-selftest handoff-gds-selftest
+handoff handoff-chan view-check view-check-selftest handoff-gds-selftest:
 	$(MAKE) --no-print-directory -f flow/handoff.mk $@ CHAN_BUILD=$(CHAN_1_1_BUILD) TOP_BUILD=$(TOP_1_1_BUILD) \
 	  CHAN_VIEWS=$(CHAN_1_1_VIEWS) CHAN_SIGNOFF=$(CHAN_SIGNOFF) TOP_SIGNOFF=$(TOP_SIGNOFF)
 

@@ -66,12 +66,13 @@ $(HANDOFF)/sdc/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D); cp $< $@
 
 # LEF abstracts. The top was placed and routed against the partition's
-# abstract in CHAN_VIEWS, so the one handed off must be the same.
+# abstract in CHAN_VIEWS, so the one handed off must be the same but for the
+# comment that names its generator.
 $(HANDOFF)/lef/ctt_top.lef: $(TOP_BUILD)/6_final.odb flow/handoff/abstract.tcl
 	$(call handoff_step,abstract_ctt_top,LAYOUT_DB=$< SUPPLY_LAYER=M7 ABSTRACT=$@ $(handoff_openroad) flow/handoff/abstract.tcl)
 $(HANDOFF)/lef/ctt_chan.lef: $(CHAN_BUILD)/6_final.odb flow/handoff/abstract.tcl
 	$(call handoff_step,abstract_ctt_chan,LAYOUT_DB=$< SUPPLY_LAYER=M5 ABSTRACT=$@ $(handoff_openroad) flow/handoff/abstract.tcl)
-	@cmp -s $@ $(CHAN_VIEWS)/ctt_chan.lef || { echo "$@ differs from $(CHAN_VIEWS)/ctt_chan.lef, which the top was built with"; rm -f $@; exit 1; }
+	@grep -v '^#' $@ | cmp -s - $(CHAN_VIEWS)/ctt_chan.lef || { echo "$@ differs from $(CHAN_VIEWS)/ctt_chan.lef, which the top was built with"; rm -f $@; exit 1; }
 
 # SEQ Liberty copies whose clock gates pass clk_root with SE held at 1
 $(HANDOFF_WORK)/seq/%/stamp: scripts/icg_liberty.sh
@@ -93,6 +94,9 @@ $(HANDOFF_WORK)/%.views.sdc: constraints/%.sdc
 # output) and a min library (hold, earliest output), and the same pair
 # without derates for the view check
 handoff_netlists = $(CHAN_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/layout/final.v
+# What a level's model session reads: the partition's alone, or both levels
+handoff_inputs_ctt_chan = $(CHAN_SIGNOFF)/layout/final.v $(CHAN_SIGNOFF)/parasitics/$(1).spef
+handoff_inputs_ctt_top = $(handoff_netlists) $(CHAN_SIGNOFF)/parasitics/$(1).spef $(TOP_SIGNOFF)/parasitics/$(1).spef
 handoff_nominal = $(HANDOFF_WORK)/nominal_lib
 handoff_pair = $(1)/$(2)_max.lib $(1)/$(2)_min.lib
 
@@ -100,7 +104,7 @@ handoff_pair = $(1)/$(2)_max.lib $(1)/$(2)_min.lib
 define handoff_model
 $(call handoff_pair,$(HANDOFF)/lib,$(1)_$(2)_$(3)) $(call handoff_pair,$(handoff_nominal),$(1)_$(2)_$(3)) &: \
     $(HANDOFF_WORK)/$(1).$(2).views.sdc $(HANDOFF_WORK)/seq/$(3)/stamp \
-    $(handoff_netlists) $(CHAN_SIGNOFF)/parasitics/$(3).spef $(TOP_SIGNOFF)/parasitics/$(3).spef flow/handoff/timing_model.tcl
+    $(call handoff_inputs_$(1),$(3)) flow/handoff/timing_model.tcl
 	$$(call handoff_step,model_$(1)_$(2)_$(3),LEVEL=$(1) MODE=$(2) CORNER=$(3) VIEWS_SDC=$(HANDOFF_WORK)/$(1).$(2).views.sdc \
 	  SEQ_LIBS=$(HANDOFF_WORK)/seq/$(3) CHAN_OUT=$(CHAN_SIGNOFF) TOP_OUT=$(TOP_SIGNOFF) FLOW_HOME=$(FLOW_HOME) \
 	  MAX_MODEL=$(HANDOFF)/lib/$(1)_$(2)_$(3)_max.lib MIN_MODEL=$(HANDOFF)/lib/$(1)_$(2)_$(3)_min.lib \
@@ -124,6 +128,13 @@ $(HANDOFF)/doc/%.rst: doc/%.rst
 	@mkdir -p $(@D); cp $< $@
 
 handoff-files: $(handoff_files)
+
+# The partition's views alone, which need no sign-off output of the top, so
+# that the partition's release sign-off (its rebuilt check) can start early
+.PHONY: handoff-chan
+handoff-chan: $(HANDOFF)/lef/ctt_chan.lef \
+  $(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),$(call handoff_pair,$(HANDOFF)/lib,ctt_chan_$(mode)_$(corner)))) \
+  $(HANDOFF)/netlist/ctt_chan.v $(foreach corner,$(handoff_corners),$(HANDOFF)/spef/ctt_chan_$(corner).spef)
 
 # Checks
 handoff_checks = $(HANDOFF)/checks

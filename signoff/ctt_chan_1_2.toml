@@ -127,3 +127,82 @@ reason = "the port carries the whole 64-bit descriptor, and bits 63 to 33 hold t
 [frozen]
 start = "build/ctt_chan_1_1/6_final.odb"
 keep = ["ports", "netlist", "logic", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+
+# Hand-off views, committed with their generator (make handoff, then make views)
+[[rebuilt]]
+committed = "views/ctt_chan/ctt_chan.lef"
+built = "build/handoff/lef/ctt_chan.lef"
+
+[[rebuilt]]
+committed = "views/ctt_chan/ctt_chan_*.lib"
+built = "build/handoff/lib/ctt_chan_*.lib"
+
+# Own checks of the partition, each planted with the bad input of its
+# self-test. A fault's copy of the project keeps only the reports of the
+# sign-off runs, so the timing checks read the hand-off's copies of the
+# partition's netlist and parasitics (tests/faults/signoff_outputs.sh).
+
+# Idle power, 4.6 minutes
+[[fault]]
+patch = "tests/faults/idle_power_workload_as_idle.patch"
+command = "make idle-power"
+says = "idle-power: FAIL"
+release = true
+needs = ["build/ctt_chan_1_1/6_final.odb"]
+
+# Scan shift of the partition alone, 1.5 minutes
+[[fault]]
+name = "scan_enable_low"
+build = "openroad -no_init -exit -threads 1 tests/faults/scan_enable_low.tcl"
+command = "make scan-shift CHECK_TOP_ODB="
+says = "scan-shift: FAIL"
+release = true
+needs = ["build/ctt_chan_1_1/6_final.odb"]
+
+# SLVT share, seconds
+[[fault]]
+name = "cells_to_slvt"
+build = "openroad -no_init -exit -threads 1 tests/faults/cells_to_slvt.tcl"
+command = "make cell-share"
+says = "cell-share: FAIL"
+release = true
+needs = ["build/ctt_chan_1_1/6_final.odb", "build/ctt_top_1_1/6_final.odb"]
+
+# Floorplan rules on the placed partition, seconds. The database is not
+# made again, since its stage would start from synthesis in the copy.
+[[fault]]
+name = "turned_bank"
+build = "openroad -no_init -exit -threads 1 tests/faults/turn_bank.tcl"
+command = "make chan-floorplan-check CORES=1 -o build/ctt_chan/3_scan.odb"
+says = "FAIL memory places and orientation"
+release = true
+needs = ["build/ctt_chan/3_scan.odb"]
+
+# Reach rule of the spare stage, on release 1.0's routed partition. The
+# stage runs at the 4 threads that built release 1.1, since the router's
+# result depends on the count: about 35 minutes clean, 3 with the fault.
+[[fault]]
+patch = "tests/faults/spares_coarse_grid.patch"
+command = "CHAN_START_DB=build/ctt_chan/5_eco2.odb CHAN_BUILD=build/faults_work/spares CORES=4 openroad -exit -no_init -threads 4 flow/ctt_chan/eco_spares.tcl"
+says = "um from the nearest cluster, over"
+release = true
+needs = ["build/ctt_chan/5_eco2.odb"]
+
+# Timing models against flat timing, func at SS, 1.2 minutes. The hand-off
+# pair without derates, as the models of release 1.0 were.
+[[fault]]
+name = "models_without_derates"
+build = "cp build/handoff_work/nominal_lib/ctt_chan_func_SS_max.lib build/handoff_work/nominal_lib/ctt_chan_func_SS_min.lib build/handoff/lib/"
+command = "bash tests/faults/signoff_outputs.sh build/faults_work/outputs && make --no-print-directory -f flow/handoff.mk view-check CHAN_SIGNOFF=build/faults_work/outputs/ctt_chan TOP_SIGNOFF=build/faults_work/outputs/ctt_top VIEW_CHECK_LEVELS=ctt_chan VIEW_CHECK_MODES=func VIEW_CHECK_CORNERS=SS HANDOFF_THREADS=1 -o build/handoff/lib/ctt_chan_func_SS_max.lib -o build/handoff/lib/ctt_chan_func_SS_min.lib -o build/handoff_work/nominal_lib/ctt_chan_func_SS_max.lib -o build/handoff_work/nominal_lib/ctt_chan_func_SS_min.lib -o build/handoff_work/seq/SS/stamp"
+says = "|view-flat| <= 10  FAIL"
+release = true
+needs = ["build/handoff/netlist/ctt_chan.v", "build/handoff/spef/ctt_chan_SS.spef", "build/handoff_work/seq/SS/*.lib"]
+
+# Clock report of the partition, func at SS, 2 minutes
+[[fault]]
+name = "partition_spef_missing"
+build = "rm build/handoff/spef/ctt_chan_SS.spef"
+command = "bash tests/faults/signoff_outputs.sh build/faults_work/outputs && make chan-clock-report CHAN_SIGNOFF=build/faults_work/outputs/ctt_chan TIMING_MODES=func TIMING_THREADS=1"
+says = "missing input"
+release = true
+needs = ["build/handoff/netlist/ctt_chan.v", "build/handoff/spef/ctt_chan_SS.spef"]

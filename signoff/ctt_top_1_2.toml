@@ -148,3 +148,56 @@ reason = "the registers answer only OKAY (00) or SLVERR (10), so bit 0 of each r
 [frozen]
 start = "build/ctt_top_1_1/6_final.odb"
 keep = ["ports", "netlist", "logic", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+
+# Hand-off views, committed with their generator (make handoff, then make views)
+[[rebuilt]]
+committed = "views/ctt_top/ctt_top.lef"
+built = "build/handoff/lef/ctt_top.lef"
+
+[[rebuilt]]
+committed = "views/ctt_top/ctt_top_*.lib"
+built = "build/handoff/lib/ctt_top_*.lib"
+
+# Own checks of the block, each planted with the bad input of its self-test.
+# A fault's copy of the project keeps only the reports of the sign-off runs,
+# so flat timing reads the hand-off's copies of both levels' netlists and
+# parasitics (tests/faults/signoff_outputs.sh).
+
+# Flat timing, func at SS, 7 minutes
+[[fault]]
+name = "partition_spef_cut"
+build = "truncate -s $(( $(stat -c %s build/handoff/spef/ctt_chan_SS.spef) / 2 )) build/handoff/spef/ctt_chan_SS.spef"
+command = "bash tests/faults/signoff_outputs.sh build/faults_work/outputs && make flat-timing CHAN_SIGNOFF=build/faults_work/outputs/ctt_chan TOP_SIGNOFF=build/faults_work/outputs/ctt_top TIMING_MODES=func TIMING_CORNERS=SS TIMING_THREADS=1"
+says = "netlists and SPEF not read"
+release = true
+needs = ["build/handoff/netlist/ctt_chan.v", "build/handoff/netlist/ctt_top.v", "build/handoff/spef/ctt_chan_SS.spef", "build/handoff/spef/ctt_top_SS.spef"]
+
+# Utilization and channels, seconds
+[[fault]]
+name = "wide_channel"
+build = "openroad -no_init -exit -threads 1 tests/faults/wide_channel.tcl"
+command = "make floorplan-figures"
+says = "floorplan-figures: FAIL"
+release = true
+needs = ["build/ctt_top_1_1/6_final.odb", "build/ctt_chan_1_1/6_final.odb", "build/ctt_chan/2_scan.odb"]
+
+# Block GDS with the partition merged in, 40 seconds
+[[fault]]
+name = "partition_gds_shape_missing"
+build = "${PYTHON_EXE:-python3} tests/faults/gds_drop_shape.py"
+command = "${PYTHON_EXE:-python3} flow/handoff/gds_check.py build/handoff/gds/ctt_top.gds build/handoff/gds/ctt_chan.gds"
+says = "FAIL layer"
+release = true
+needs = ["build/handoff/gds/ctt_top.gds", "build/handoff/gds/ctt_chan.gds"]
+
+# Four-state reset simulation
+[[fault]]
+patch = "tests/faults/reset_x_no_reset.patch"
+command = "make reset-x"
+says = "RESET X FAIL"
+
+# Saturation of EXPIRY_COUNT_N on ctt_regs
+[[fault]]
+patch = "tests/faults/expiry_count_stops_short.patch"
+command = "make expiry-saturation"
+says = "EXPIRY SATURATION FAIL"

@@ -13,6 +13,7 @@ write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT).tmp
 set supply_layer $::env(SUPPLY_LAYER)
 set input [open $::env(ABSTRACT).tmp]
 set output [open $::env(ABSTRACT) w]
+puts $output "# [[ord::get_db_block] getName] abstract, generated from $::env(LAYOUT_DB) by flow/handoff/abstract.tcl"
 set supply ""
 set layer ""
 set kept 0

@@ -2,7 +2,8 @@
 # Content hash of a stage's inputs: signature.sh OUT FILE... [-- SETTINGS]
 # OUT is touched only when the hash changes, so make follows content, not dates.
 # Files under the checkout are named relative to it, so that a checkout in
-# another folder finds its stages up to date.
+# another folder finds its stages up to date. The temporary file is the
+# process's own, since makes that run side by side may hash the same stage.
 set -euo pipefail
 out="$1"
 shift
@@ -22,9 +23,9 @@ mkdir -p "$(dirname "$out")"
     fi
   done
   printf 'settings  %s\n' "$*"
-} > "$out.new"
-if cmp -s "$out.new" "$out"; then
-  rm "$out.new"
+} > "$out.new.$$"
+if cmp -s "$out.new.$$" "$out"; then
+  rm "$out.new.$$"
 else
-  mv "$out.new" "$out"
+  mv "$out.new.$$" "$out"
 fi

@@ -1,0 +1,12 @@
+# deliberate test bug: u_chan1 moved 4 um east, leaving a 14 um channel after u_chan0
+read_db build/ctt_top_1_1/6_final.odb
+set block [ord::get_db_block]
+
+set partition [$block findInst u_chan1]
+lassign [$partition getLocation] x y
+set status [$partition getPlacementStatus]
+$partition setPlacementStatus PLACED
+$partition setLocation [expr {$x + 4 * [$block getDbUnitsPerMicron]}] $y
+$partition setPlacementStatus $status
+puts "u_chan1 at [$partition getLocation]"
+write_db build/ctt_top_1_1/6_final.odb
