@@ -515,8 +515,11 @@ A release is the layout of one commit, signed off at both levels. The README lis
    * - 1.1
      - EXPIRY_COUNT_N registers, spare cells at both levels
      - ECO stages on the routed databases of 1.0
+   * - 1.2
+     - five faults of the testbench and its reference model fixed, hand-off views committed
+     - the layouts of 1.1, unchanged
 
-A later release never runs the flow again from synthesis. Its change is made as an ECO on the routed databases that the 1.0 flow builds, so that base must stay buildable from the checkout. rtl/, tb/, the constraints and every 1.0 stage script keep their content, and since a stage reruns only when the content of an input changes, make finds the 1.0 databases up to date or builds them again exactly as they were. A release's RTL and bench changes are patches in eco/ (for 1.1, eco/1.1/rtl.patch and eco/1.1/tb.patch), which make applies in order to a copy of rtl/ and tb/ in build/1.1 (flow/scripts/release_sources.sh). Its ECO stages read the 1.0 databases and write into folders of their own, and it has its own sign-off configurations with the same locked limits and a [frozen] table whose start is the 1.0 database. ``make signoff`` builds 1.0, applies the 1.1 stages and signs off 1.1.
+A later release never runs the flow again from synthesis. Its change is made as an ECO on the routed databases that the 1.0 flow builds, so that base must stay buildable from the checkout. rtl/, tb/, the constraints and every 1.0 stage script keep their content, and since a stage reruns only when the content of an input changes, make finds the 1.0 databases up to date or builds them again exactly as they were. A release's RTL and bench changes are patches in eco/ (for 1.1, eco/1.1/rtl.patch and eco/1.1/tb.patch), which make applies in order to a copy of rtl/ and tb/ in build/1.1 (flow/scripts/release_sources.sh). Its ECO stages read the 1.0 databases and write into folders of their own, and it has its own sign-off configurations with the same locked limits and a [frozen] table whose start is the 1.0 database. ``make signoff`` builds 1.0, applies the 1.1 stages and signs off 1.2 on their layouts.
 
 Release 1.1 stages (flow/release.mk, flow/release_chan.mk, flow/release_top.mk):
 
@@ -570,6 +573,8 @@ Release 1.1 stages (flow/release.mk, flow/release_chan.mk, flow/release_top.mk):
      - build/ctt_top_1_1/6_final.odb
 
 The 1.0 scripts run again on the 1.1 folders through TOP_BUILD, CHAN_BUILD and CHAN_VIEWS, and each finds its input under the name that the 1.0 flow gives it.
+
+Release 1.2 changes the testbench alone. A seed regression (``make regress``) ran every test of the bench over 200 seeds, 400 for expiry and axi, and release 1.1's bench failed 295 of its 2,600 runs. Every failure traced back to the bench or its reference model, and none to the RTL, so the layouts of release 1.1 are those of release 1.2 and no spare cell is used. eco/1.2/tb.patch applies on top of 1.1's patches in build/1.2, and the 1.2 sign-off configurations judge 1.1's layouts with the 1.2 bench, with [frozen] against 1.1's final databases. runs/regress.rst gives the classes and their fixes.
 
 RTL change of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -120,13 +120,13 @@ what = "unread_input"
 names = ["treq_desc[33]", "treq_desc[34]", "treq_desc[35]", "treq_desc[36]", "treq_desc[37]", "treq_desc[38]", "treq_desc[39]", "treq_desc[40]", "treq_desc[41]", "treq_desc[42]", "treq_desc[43]", "treq_desc[44]", "treq_desc[45]", "treq_desc[46]", "treq_desc[47]", "treq_desc[48]", "treq_desc[49]", "treq_desc[50]", "treq_desc[51]", "treq_desc[52]", "treq_desc[53]", "treq_desc[54]", "treq_desc[55]", "treq_desc[56]", "treq_desc[57]", "treq_desc[58]", "treq_desc[59]", "treq_desc[60]", "treq_desc[61]", "treq_desc[62]", "treq_desc[63]"]
 reason = "the port carries the whole 64-bit descriptor, and bits 63 to 33 hold the read's address, which the tracker does not keep"
 
-# Release 1.2 changes the bench only: every failure of the seed regression
-# on release 1.1 was a fault of the bench (runs/release_1_2.rst), so the
-# layout is release 1.1's, and frozen compares it with release 1.1's final
-# database, base layers included.
+# The layouts are release 1.1's, which sign-off refuses as their own start, so
+# frozen judges them against release 1.0's as release 1.1 did
 [frozen]
-start = "build/ctt_chan_1_1/6_final.odb"
-keep = ["ports", "netlist", "logic", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+start = "build/ctt_chan/6_final.odb"
+keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
+except = ["spare_*_sdfhx1_*"]
+reason = "spare scan flops, clock, scan enable and inputs tied low, which the clock tree check counts as added sinks"
 
 # Hand-off views, committed with their generator (make handoff, then make views)
 [[rebuilt]]

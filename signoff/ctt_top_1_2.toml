@@ -141,13 +141,13 @@ what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the registers answer only OKAY (00) or SLVERR (10), so bit 0 of each response is always 0"
 
-# Release 1.2 changes the bench only: every failure of the seed regression
-# on release 1.1 was a fault of the bench (runs/release_1_2.rst), so the
-# layout is release 1.1's, and frozen compares it with release 1.1's final
-# database, base layers included.
+# The layouts are release 1.1's, which sign-off refuses as their own start, so
+# frozen judges them against release 1.0's as release 1.1 did
 [frozen]
-start = "build/ctt_top_1_1/6_final.odb"
-keep = ["ports", "netlist", "logic", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+start = "build/ctt_top/6_final.odb"
+keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
+except = ["u_regs.expiry_count*", "spare_*_sdfhx1_*", "clock_branch_east", "clock_branch_west", "clock_delay_gate_2_04468"]
+reason = "the 64 EXPIRY_COUNT_N registers are new sinks on clk_half leaves of the top's tree, and the spare scan flops, clock, scan enable and inputs tied low, are new sinks to the clock tree check. The clock balance of the hold ECO swaps three cells of the tree for a smaller size or the other threshold voltage, each in its place with its sinks, which the clock tree check counts as changes"
 
 # Hand-off views, committed with their generator (make handoff, then make views)
 [[rebuilt]]
