@@ -7,12 +7,10 @@
 set -u
 cd "$(dirname "$0")/.."
 cores="${CORES:-8}"
-# SIGNOFF_RECORD=1 renews runs/signoff.csv from these runs (sign-off's
-# --record), after a change that moves the figures
-record=()
-if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
-  record=(--record)
-fi
+# SIGNOFF_RECORD=1 renews runs/signoff.csv (sign-off's --record) after a
+# change that moves the figures. A release run compares with the record and
+# never writes it, so the record comes from a full run of its own first.
+record="${SIGNOFF_RECORD:-0}"
 log=build/signoff_all
 rm -f "$log"/*.failed "$log"/*.done
 mkdir -p "$log"
@@ -56,7 +54,10 @@ step release_sources make release-1.1-sources release-1.2-sources
   step chan_outputs signoff run signoff/ctt_chan_1_2.toml --only parasitics --out "$chan_outputs" -j "$cores"
   step chan_handoff make handoff-chan "${release[@]}"
   step chan_clock_report make chan-clock-report "${release[@]}"
-  step chan_release_signoff signoff run signoff/ctt_chan_1_2.toml --release -j "$cores" "${record[@]}"
+  if [ "$record" = 1 ]; then
+    step chan_record_signoff signoff run signoff/ctt_chan_1_2.toml --record --out build/signoff/record_ctt_chan_1_2 -j "$cores"
+  fi
+  step chan_release_signoff signoff run signoff/ctt_chan_1_2.toml --release -j "$cores"
 } &
 # The top's branch: release 1.0's top on the 1.0 partition's views, then its
 # 1.1 ECO on the 1.1 partition's views
@@ -83,7 +84,10 @@ step release_sources make release-1.1-sources release-1.2-sources
   step handoff make handoff "${release[@]}"
   # The top's levels check reads the partition's release verdict
   after chan_release_signoff
-  step top_release_signoff signoff run signoff/ctt_top_1_2.toml --release -j "$cores" "${record[@]}"
+  if [ "$record" = 1 ]; then
+    step top_record_signoff signoff run signoff/ctt_top_1_2.toml --record --out build/signoff/record_ctt_top_1_2 -j "$cores"
+  fi
+  step top_release_signoff signoff run signoff/ctt_top_1_2.toml --release -j "$cores"
 } &
 wait
 
