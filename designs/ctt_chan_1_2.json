@@ -69,7 +69,7 @@
       "+test=host_reset",
       "+test=block_reset",
       "+test=axi +seed=32",
-      "+test=axi +seed=300",
+      "+test=axi +seed=2400",
       "+test=backpressure",
       "+test=contract",
       "+test=one_parity"

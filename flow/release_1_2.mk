@@ -27,3 +27,19 @@ regress-selftest: release-1.1-sources
 	  echo "regress passed release 1.1's expiry seed 5, which fails"; exit 1; fi
 	@grep "^| expiry | 5 to 5 (1) | 1 | 5 |" build/regress/selftest.log
 	@echo "regress failed release 1.1's expiry seed 5, as it must"
+
+# Release 1.1's bench with the five fault classes of eco/1.2/tb.patch (one
+# patch each in tests/regress/classes) added one by one and left out one by
+# one, over the seeds of the tests that failed (outside CI; runs/regress.rst)
+.PHONY: regress-classes regress-classes-selftest
+regress-classes: release-1.1-sources release-1.2-sources
+	bash scripts/regress_classes.sh
+
+# The class patches together give release 1.2's bench, and leaving any one out
+# must not
+regress-classes-selftest: release-1.1-sources release-1.2-sources
+	@bash scripts/regress_classes.sh --check-only
+	@for c in scanner_load write_history log_read table_codes release_bound; do \
+	  if bash scripts/regress_classes.sh --check-only --drop $$c > /dev/null 2>&1; then \
+	    echo "regress-classes-selftest: the patches without $$c still give release 1.2's bench"; exit 1; fi; \
+	  echo "without $$c the class patches are not release 1.2's bench, as they must not be"; done
