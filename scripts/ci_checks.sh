@@ -60,9 +60,10 @@ top_group() {
   step top-early signoff run signoff/ctt_top_1_2.toml --early build/ctt_top_1_1/synth.v --out build/ci/top_early \
     -j "$top_cores"
   step regress-fails-on-bad-case make regress-selftest
+  step regress-classes-make-the-bench-fix make regress-classes-selftest
 }
 order+=(reset-x reset-x-fails-without-reset expiry-saturation expiry-saturation-fails-on-bad-case top-synth top-early
-  regress-fails-on-bad-case)
+  regress-fails-on-bad-case regress-classes-make-the-bench-fix)
 
 # The release's sources first: every group reads them
 make release-1.1-sources release-1.2-sources > "$results/release-sources.log" 2>&1 || { cat "$results/release-sources.log"; exit 1; }
