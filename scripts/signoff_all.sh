@@ -51,6 +51,9 @@ step release_sources make release-1.1-sources release-1.2-sources
 # release sign-off, which needs nothing of the top
 {
   step chan_release make chan-1.1-gds CORES="$cores"
+  # The partition's views that the top's 1.1 stages are built on; the
+  # partition's hand-off checks its abstract against them
+  step chan_release_views make chan-1.1-views CORES="$cores"
   step chan_outputs signoff run signoff/ctt_chan_1_2.toml --only parasitics --out "$chan_outputs" -j "$cores"
   step chan_handoff make handoff-chan "${release[@]}"
   step chan_clock_report make chan-clock-report "${release[@]}"
@@ -64,8 +67,7 @@ step release_sources make release-1.1-sources release-1.2-sources
 {
   step chan_views make chan-views CHAN_VIEW_STAGE=6_final CORES="$cores"
   step top_layout make top-final CORES="$cores"
-  after chan_release
-  step chan_release_views make chan-1.1-views CORES="$cores"
+  after chan_release_views
   step top_release make top-1.1-gds CORES="$cores"
   # The own checks that read only the layouts and the RTL run beside the
   # top's outputs; flat timing and the block's clock report read those.
