@@ -48,7 +48,8 @@ step chan_layout make chan-final chan-gds CORES="$cores"
 step release_sources make release-1.1-sources release-1.2-sources
 
 # The partition's branch: its 1.1 ECO, its views for the hand-off, and its
-# release sign-off, which needs nothing of the top
+# sign-off runs; the release run waits for the top's layout, which one of its
+# faults reads
 {
   step chan_release make chan-1.1-gds CORES="$cores"
   # The partition's views that the top's 1.1 stages are built on; the
@@ -60,6 +61,9 @@ step release_sources make release-1.1-sources release-1.2-sources
   if [ "$record" = 1 ]; then
     step chan_record_signoff signoff run signoff/ctt_chan_1_2.toml --record --out build/signoff/record_ctt_chan_1_2 -j "$cores"
   fi
+  # Its fault cells_to_slvt runs the flat SLVT share, which reads the top's
+  # final layout as well
+  after top_release
   step chan_release_signoff signoff run signoff/ctt_chan_1_2.toml --release -j "$cores"
 } &
 # The top's branch: release 1.0's top on the 1.0 partition's views, then its
