@@ -451,7 +451,7 @@ A block reset must follow every shift, since the phase counters hold scan data. 
 Open items
 ----------
 
-Release 1.1 (runs/release_1_1.rst) says SIGNOFF PASS at both levels, and every own check passes on its layouts. signoff/pending holds no item. These margins bear on integration:
+Release 1.1 (runs/release_1_1.rst) says SIGNOFF PASS at both levels, and every own check passes on its layouts; release 1.2 (runs/release_1_2.rst) signs off the same layouts again with ``signoff run --release`` at both levels, with the same figures. signoff/pending holds no item. These margins bear on integration:
 
 .. list-table::
    :header-rows: 1

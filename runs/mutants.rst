@@ -119,3 +119,8 @@ The case expiry_row_clear now closes test=expiry on all four hosts, after the ot
      - 28 of 30, 20 of 20, coverage 830 of 830 lines and 374 of 374 branches
 
 The figures with the case are from ``signoff run signoff/ctt_chan_1_1.toml --only lock,design,bench,mutants`` and ``signoff run signoff/ctt_top_1_1.toml --only lock,design,bench,coverage,mutants`` (build/signoff/mut17_chan, build/signoff/mut17_top). The survivors are those of release 1.0: 3, 12, 13, 21 and 109 in the partition, 21 and 27 in the top. As before, the top's check could not try its survivors for equivalence or for differences that no output uses within its time. ``test=expiry +seed=5`` fails in the older one-tick part with the 1.0 and the 1.1 bench alike; the sign-off runs do not use that seed, and the cause is not yet known.
+
+Release 1.2
+-----------
+
+Release 1.2's bench (eco/1.2/tb.patch) and its new sign-off seeds (random 11, expiry 5, axi 32 and 2400) keep the bars: ctt_chan 26 of 30 and 19 of 20 in its release run (build/signoff/ctt_chan_1_2 of the clean clone of be3d5c0), with the same survivors 3, 12, 13, 21 and 109; ctt_top 28 of 30 and 20 of 20 with survivors 21 and 27, in ``signoff run signoff/ctt_top_1_2.toml --only bench,coverage,mutants`` at commit be3d5c0 (build/signoff/fn_top_1_2) and in the top's release run of the same clone (build/signoff/ctt_top_1_2). The cause of expiry seed 5's failure is class A of the seed regression (runs/regress_scanner_load.rst), a fault of the bench; release 1.2's sign-off runs that seed.

@@ -166,3 +166,23 @@ One row per run that reached a stage. Figures are at SS with 5% OCV unless a row
      - none
      - 0 router markers, 0 deck markers
      - 3,415 top cells as sign-off counts them, 64,326 memories and partitions, 98,987 die
+   * - ctt_chan release 1.2 (runs/release_1_2.rst)
+     - ctt_chan
+     - be3d5c0, clean clone, every stage built from an empty folder
+     - release 1.0 to GDS, release 1.1's stages; signoff run --release: SIGNOFF PASS, 32 passed
+     - +1.0 (treq_phase, clk_root); TT +35.2, FF +54.4
+     - 0
+     - +8.6 at FF (cpl_hdr[8]); SS +33.6, TT +16.0
+     - none
+     - 0 router markers, 0 deck markers
+     - 6,455 standard cells as sign-off counts them, 1,685 memories, 15,555 die
+   * - ctt_top release 1.2 (runs/release_1_2.rst)
+     - ctt_top
+     - be3d5c0, the same run, on the partition of the row above
+     - release 1.0 to GDS, release 1.1's stages; signoff run --release: SIGNOFF PASS, 33 passed
+     - +33.2 (h3_treq_phase output); TT +72.0, FF +94.4; flat +28.4 (clk_root)
+     - 0
+     - +8.1 at FF on the partition's views; flat +6.3 at FF (u_chan1)
+     - none
+     - 0 router markers, 0 deck markers
+     - 3,415 top cells as sign-off counts them, 64,326 memories and partitions, 98,987 die

@@ -37,6 +37,25 @@ ctt_chan_1_1,setup_slack_ns,0.001001
 ctt_chan_1_1,synth_cells,46814
 ctt_chan_1_1,timed_endpoints,29824
 ctt_chan_1_1,wire_length_um,277360
+ctt_chan_1_2,bench_cycles_per_completion,1.9794
+ctt_chan_1_2,bench_idle_end_ns,6630.2
+ctt_chan_1_2,bench_idle_start_ns,1630
+ctt_chan_1_2,bench_one_parity_cycles_per_completion,2.0117
+ctt_chan_1_2,bench_workload_end_ns,13677.4
+ctt_chan_1_2,bench_workload_start_ns,1912.4
+ctt_chan_1_2,cell_area_um2,6454.68
+ctt_chan_1_2,core_area_um2,14493.5
+ctt_chan_1_2,die_area_um2,15554.7
+ctt_chan_1_2,excepted_endpoints,4
+ctt_chan_1_2,exceptions,8
+ctt_chan_1_2,hold_slack_ns,0.008634
+ctt_chan_1_2,max_delays_ns,1
+ctt_chan_1_2,period_ns,1.1765
+ctt_chan_1_2,power_mw,27.7461
+ctt_chan_1_2,setup_slack_ns,0.001001
+ctt_chan_1_2,synth_cells,46814
+ctt_chan_1_2,timed_endpoints,29824
+ctt_chan_1_2,wire_length_um,277360
 ctt_top,bench_cycles_per_completion,1.9794
 ctt_top,bench_idle_end_ns,6630.2
 ctt_top,bench_idle_start_ns,1630
@@ -77,3 +96,23 @@ ctt_top_1_1,setup_slack_ns,0.03318
 ctt_top_1_1,synth_cells,20956
 ctt_top_1_1,timed_endpoints,17290
 ctt_top_1_1,wire_length_um,212660
+ctt_top_1_2,bench_cycles_per_completion,1.9794
+ctt_top_1_2,bench_idle_end_ns,6630.2
+ctt_top_1_2,bench_idle_start_ns,1630
+ctt_top_1_2,bench_one_parity_cycles_per_completion,2.0117
+ctt_top_1_2,bench_workload_end_ns,13677.4
+ctt_top_1_2,bench_workload_start_ns,1912.4
+ctt_top_1_2,cell_area_um2,3414.52
+ctt_top_1_2,core_area_um2,97912.7
+ctt_top_1_2,die_area_um2,98987.2
+ctt_top_1_2,excepted_endpoints,1516
+ctt_top_1_2,exceptions,13
+ctt_top_1_2,hold_slack_ns,0.008098
+ctt_top_1_2,max_delays_ns,1.176
+ctt_top_1_2,multicycles,3
+ctt_top_1_2,period_ns,1.1765
+ctt_top_1_2,power_mw,125.994
+ctt_top_1_2,setup_slack_ns,0.03318
+ctt_top_1_2,synth_cells,20956
+ctt_top_1_2,timed_endpoints,17290
+ctt_top_1_2,wire_length_um,212660
