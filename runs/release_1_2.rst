@@ -78,6 +78,8 @@ Both routed pictures, drawn again from this run's final databases by flow/ctt_ch
 Verdicts
 --------
 
+Every check's line of both release runs is in runs/release_1_2_verdicts.txt.
+
 ::
 
    ctt_chan_1_2 --release: SIGNOFF PASS, 32 passed; not applicable: antenna (the kit has no antenna rules),
