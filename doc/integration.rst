@@ -39,7 +39,7 @@ ctt_top is a hard block of 497.45 x 198.99 um with one clock pin. It holds four 
      - this page and doc/interface.rst
      -
 
-Release 1.2 (runs/release_1_2.rst) changes only the bench and its reference model (runs/regress.rst), so the layouts, the hand-off files and every figure on this page are those of release 1.1, built again by one ``make signoff`` from a clean clone. Nothing changes at the ports or in the registers: the RTL, the netlists, the GDS, the abstracts and the timing models are release 1.1's, and no spare cell was used. Two sentences of doc/interface.rst (Expiry and quarantine) now state what the design already did and what a driver must expect: the scanner checks one tag at most every four clk_core cycles, so a tick of TICK_DIVIDER + 1 clk_qtr cycles has room for TICK_DIVIDER + 1 checks, and an expiry comes later, never lost, when more tags fall due in one tick; and a quarantined tag returns to the free order at the scanner's first check after its quarantine ends, so a busy event path holds up its return as it holds up an expiry. The hand-off LEF and Liberty of both levels are also committed under views/ (views/ctt_chan, views/ctt_top), as generated files that name their generator, and the release's sign-off compares them with the files that ``make handoff`` writes (``rebuilt``).
+Release 1.2 (runs/release_1_2.rst) changes only the bench and its reference model (runs/regress.rst), so the layouts, the hand-off files and every figure on this page are those of release 1.1, built again by one ``make signoff`` from a clean clone. Nothing changes at the ports or in the registers: the RTL, the netlists, the GDS, the abstracts and the timing models are release 1.1's, and no spare cell was used. Two sentences of doc/interface.rst (Expiry and quarantine) now state what the design already did and what a driver must expect: the scanner checks one tag at most every four clk_core cycles and reads a slot's four wheel rows one per clk_qtr cycle, so an expiry comes later, never early and never lost, when more tags fall due in one tick or TICK_DIVIDER is below 4; and a quarantined tag returns to the free order at the scanner's first check after its quarantine ends, so a busy event path holds up its return as it holds up an expiry. The hand-off LEF and Liberty of both levels are also committed under views/ (views/ctt_chan, views/ctt_top), as generated files that name their generator, and the release's sign-off compares them with the files that ``make handoff`` writes (``rebuilt``).
 
 Figures on this page come from release 1.1 (runs/release_1_1.rst) unless a line says otherwise: the routed databases of both levels, their sign-off outputs, the hand-off built from them and the project's own checks on them. Release 1.1 keeps release 1.0's outline, pins, port budgets and constraints. It adds the EXPIRY_COUNT_N registers (doc/interface.rst), spare cells in both levels for later fixes in metal alone (doc/plan.rst, Spare cells), and timing models that carry the on-chip variation.
 

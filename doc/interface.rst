@@ -49,11 +49,11 @@ Resets
      - low, asynchronous
      - host N's partition: all of its tags, records, wheel state, tick counter and event queue
 
-Each reset input is synchronized on clk_root by two flip-flops. A reset is held inside for at least 8 clk_root cycles after it is seen, and ends on the first clk_qtr edge after that, so the three clocks of a partition leave reset together. No reset acts on one clock domain alone.
+Each reset input is synchronized on clk_root by two flip-flops. The ports go quiet within 6 clk_root cycles after hN_rst_n falls and within 8 after rst_n falls. A reset is held inside for at least 8 clk_root cycles after it is seen, and ends on the first clk_qtr edge after that, so the three clocks of a partition leave reset together. No reset acts on one clock domain alone.
 
 While a reset is active no port accepts a transfer. hN_treq_ready, s_axi_awready, s_axi_wready and s_axi_arready are low, headers are ignored, and hN_ctx_valid, s_axi_bvalid, s_axi_rvalid and evt_valid are low (for a host reset, only the host's own ports).
 
-After the block reset ends the top clears the function table to code 0000 for every function, which takes 256 clk_half cycles. The AXI ready signals and every hN_treq_ready stay low until the clearing is done. hN_treq_ready first rises within 600 clk_root cycles after rst_n rises.
+After the block reset ends the top clears the function table to code 0000 for every function, which takes 256 clk_half cycles. The AXI ready signals and every hN_treq_ready stay low until the clearing is done. hN_treq_ready first rises within 600 clk_root cycles after rst_n rises. A header sampled in the cycle in which hN_treq_ready first rises, or later, is processed, and one sampled earlier may be ignored or processed.
 
 A host reset drops every tag of that host without an event and without a context. Events already queued in the partition are lost and not counted. Events that have reached the top's log stay there. Lookups in flight to the top are answered but their answers are discarded. The next tags are handed out from the start of the tag order again (see Tags). The registers, the function table, the event log and the other hosts are not affected. After hN_rst_n rises, hN_treq_ready rises within 24 clk_root cycles if hN_treq_valid is high, and a header sampled in the cycle in which hN_treq_ready first rises, or later, is processed. A header sampled before that may be ignored or processed.
 
@@ -120,7 +120,7 @@ Tag requests (south, clk_half)
      - 1
      - clk_half phase, see Clocks and phases
 
-A tag is handed out at each clk_half edge where hN_treq_valid and hN_treq_ready are both high. The tag is the value of hN_treq_tag at that edge, and hN_treq_tag is valid whenever hN_treq_ready is high. At most one tag is handed out per clk_half cycle. hN_treq_ready is high only while the partition is out of reset, has a free tag, has its clocks running and has a lookup credit (see the function lookup in doc/plan.rst). A partition is idle once it has had no work for 8 clk_root cycles (no lookup in flight, no header, context, expiry check or event inside it, and hN_treq_valid low). Its clocks are then stopped, so hN_treq_ready is low and a raised hN_treq_valid first wakes it. The first tag after idle is handed out within 12 clk_root cycles. hN_treq_valid may rise or fall at any clk_half edge, and may fall without a hand-out.
+A tag is handed out at each clk_half edge where hN_treq_valid and hN_treq_ready are both high. The tag is the value of hN_treq_tag at that edge, and hN_treq_tag is valid whenever hN_treq_ready is high. At most one tag is handed out per clk_half cycle. hN_treq_ready is high only while the partition is out of reset, has a free tag, has its clocks running and has a lookup credit (see the function lookup in doc/plan.rst). A partition is idle once it has had no work for 8 clk_root cycles (no lookup in flight, no header, context, expiry check or event inside it, and hN_treq_valid low). Its clocks are then stopped, so hN_treq_ready is low and a raised hN_treq_valid first wakes it. The first tag after idle is handed out within 12 clk_root cycles after the clk_half edge at which hN_treq_valid is first sampled high. hN_treq_valid may rise or fall at any clk_half edge, and may fall without a hand-out.
 
 .. list-table::
    :header-rows: 1
@@ -272,7 +272,7 @@ The context of a header sampled at clk_root edge n is sampled at edge n + 6, alw
    * - [29:21]
      - DMA queue, from the descriptor
    * - [42:30]
-     - byte offset of this payload in the read: request length - Byte Count
+     - byte offset of this payload in the read: request length - Byte Count, modulo 2^13
    * - [55:43]
      - payload bytes (0 for an error completion)
    * - [56]
@@ -295,11 +295,11 @@ A completion and an expiry of the same tag resolve in the order in which they re
 Expiry and quarantine
 ---------------------
 
-Each partition counts ticks on clk_qtr. A tick is TICK_DIVIDER + 1 clk_qtr cycles. A new TICK_DIVIDER applies from the next tick, and the tick in progress keeps its old length. The tick count is 21 bits wide and wraps. A host reset clears its partition's count, and the block reset clears every count.
+Each partition counts ticks on clk_qtr. A tick is TICK_DIVIDER + 1 clk_qtr cycles. A new TICK_DIVIDER applies to the tick in progress, which ends when it has run TICK_DIVIDER + 1 clk_qtr cycles of the new value, or at the next clk_qtr edge if it has already run that long. The tick count is 21 bits wide and wraps. A host reset clears its partition's count, and the block reset clears every count.
 
-An outstanding tag with deadline d expires during tick d: an expiry event is raised while the count reads d, unless the event path is held up, the record banks are busy with completions or more tags fall due in one tick than the scanner can check in it, in which case it comes later and is never lost. The scanner checks every outstanding or quarantined tag of the slot whose function has a timeout, one tag at a time and at most one every four clk_core cycles, so a tick of TICK_DIVIDER + 1 clk_qtr cycles has room for TICK_DIVIDER + 1 checks. A quarantined tag is checked again at each rotation and returns to the free order at the first check after its quarantine ends, so its return can be held up in the same ways as an expiry. The event path is held up when the partition's event queue has fewer than two free entries, which happens when the log is full or when the hosts together raise events faster than one per clk_half cycle, the rate at which the log drains. An expiry that is held up can come a wheel rotation or more after its tick. It never expires before tick d. A timeout of T ticks therefore ends between T - 1 and T ticks after the tag was handed out, plus the lookup time. Timeouts are 1 to 2^20 - 1 ticks. A timeout of 0 expires within 16 ticks.
+An outstanding tag with deadline d expires during tick d: an expiry event is raised while the count reads d, unless the event path is held up, the record banks are busy with completions, more tags fall due in one tick than the scanner can check in it or the scan is still catching up, in which case it comes later and is never lost. The scanner checks every outstanding or quarantined tag of the slot whose function has a timeout, one tag at a time and at most one every four clk_core cycles. It reads a slot's four wheel rows one per clk_qtr cycle. A slot whose checks are held up delays the slots after it until the scan has caught up, which it does by TICK_DIVIDER - 3 rows a tick, so with TICK_DIVIDER below 4 an expiry can come late in any tick, but never early and never lost. A quarantined tag is checked again at each rotation and returns to the free order at the first check of its slot after its quarantine ends, so its return can be held up in the same ways as an expiry. The event path is held up when the partition's event queue has fewer than two free entries, which happens when the log is full or when the hosts together raise events faster than one per clk_half cycle, the rate at which the log drains. An expiry that is held up can come a wheel rotation or more after its tick. It never expires before tick d. A timeout of T ticks therefore ends between T - 1 and T ticks after the tag was handed out, plus the lookup time. Timeouts are 1 to 2^20 - 1 ticks. A timeout of 0 expires within 16 ticks.
 
-An expired tag stays quarantined for QUARANTINE x 16 ticks (QUARANTINE = 0 acts as 1) and then returns to the free order. A completion for it in that time is late: it raises a late event and is never delivered. A completion that arrives after the tag has been handed out again can't be told from one for the new read, and is handled as one.
+An expired tag stays quarantined for QUARANTINE x 16 ticks (the value that stands when it expires), counted from the tick that its expiry event carries, and QUARANTINE = 0 acts as 1. It is back in the free order at least QUARANTINE x 16 and less than QUARANTINE x 16 + 16 ticks after that tick, however late the expiry came, unless the scan is held up. A completion for it in that time is late: it raises a late event and is never delivered. A completion that arrives after the tag has been handed out again can't be told from one for the new read, and is handled as one.
 
 Events (north, clk_half)
 ------------------------
@@ -324,7 +324,7 @@ Events (north, clk_half)
      - 64
      - the event
 
-An event is taken at each clk_half edge where evt_valid and evt_ready are both high. evt_valid, once high, stays high with evt_data unchanged until the event is taken. Events of one host leave in the order in which the partition raised them. Events of different hosts are merged round robin, and their order is free.
+An event is taken at each clk_half edge where evt_valid and evt_ready are both high. evt_valid, once high, stays high with evt_data unchanged until the event is taken. Events of one host leave in the order in which the partition raised them. The event of a header sampled at clk_root edge n is raised at edge n + 4, and an expiry event in the clk_core cycle after its check reaches the tag's record, so a host's header events, overruns included, keep header order, and a late event follows its tag's expiry event. Events of different hosts are merged round robin, and their order is free.
 
 .. list-table::
    :header-rows: 1
@@ -344,18 +344,18 @@ An event is taken at each clk_half edge where evt_valid and evt_ready are both h
    * - [34:26]
      - DMA queue (0 for unexpected and overrun)
    * - [25:13]
-     - Byte Count of the header, or the remaining bytes for an expiry
+     - Byte Count of the header (4096 where its field is 0), or the remaining bytes for an expiry
    * - [12:10]
      - Completion Status of the header (0 for an expiry)
    * - [9:0]
-     - the partition's tick count [9:0] when the event was raised
+     - the partition's tick count [9:0] in the clk_root cycle that ends with the event's raise
 
 Events wait in the top's log of 256 entries. When the log is full, the partitions hold their events. Each partition holds 8 events. When a partition's queue is full, an expiry waits (the tag stays outstanding until its event can be queued), and an event from a completion is dropped and counted in LOST_COUNT_N. So with evt_ready held low, no expiry is lost, and for a host that is the only one raising events, completion events are lost only after 264 of its events are waiting. With several hosts busy, a partition's queue can fill while the log is far from full, because the log takes at most one event per clk_half cycle from all four.
 
 AXI4-Lite registers (north, clk_half)
 -------------------------------------
 
-The slave has a 16-bit address and 32-bit data: s_axi_awvalid, s_axi_awready, s_axi_awaddr[15:0], s_axi_wvalid, s_axi_wready, s_axi_wdata[31:0], s_axi_wstrb[3:0], s_axi_bvalid, s_axi_bready, s_axi_bresp[1:0], s_axi_arvalid, s_axi_arready, s_axi_araddr[15:0], s_axi_rvalid, s_axi_rready, s_axi_rdata[31:0] and s_axi_rresp[1:0]. It follows the AXI4-Lite rules at clk_half edges. It takes one access at a time, so no read is taken while a write waits for its response. A write is offered when both s_axi_awvalid and s_axi_wvalid are high, and the slave raises s_axi_awready and s_axi_wready together, one clk_half cycle after it sees them, so address and data may arrive in either order. When a write and a read are offered in the same cycle, the write is taken first. A read with only the address of a write present goes first. A register read answers one clk_half cycle after its handshake, a function table read two. A write whose strobes are not all ones, or whose address is unaligned or not in the map, changes nothing and answers SLVERR (2'b10). A read of an unaligned or unmapped address answers SLVERR with data 0. Writes to read-only registers are ignored and answer OKAY.
+The slave has a 16-bit address and 32-bit data: s_axi_awvalid, s_axi_awready, s_axi_awaddr[15:0], s_axi_wvalid, s_axi_wready, s_axi_wdata[31:0], s_axi_wstrb[3:0], s_axi_bvalid, s_axi_bready, s_axi_bresp[1:0], s_axi_arvalid, s_axi_arready, s_axi_araddr[15:0], s_axi_rvalid, s_axi_rready, s_axi_rdata[31:0] and s_axi_rresp[1:0]. It follows the AXI4-Lite rules at clk_half edges. It takes one access at a time, so no read is taken while a write waits for its response. A write is offered when both s_axi_awvalid and s_axi_wvalid are high, and the slave raises s_axi_awready and s_axi_wready together, one clk_half cycle after it sees them, so address and data may arrive in either order. When a write and a read are offered in the same cycle, the write is taken first. A read with only the address of a write present goes first. A register read answers one clk_half cycle after its handshake, a function table read two. A write whose strobes are not all ones, or whose address is unaligned or not in the map, changes nothing and answers SLVERR (2'b10). A read of an unaligned or unmapped address answers SLVERR with data 0. A write with all strobes set to a read-only register is ignored and answers OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -374,12 +374,12 @@ The slave has a 16-bit address and 32-bit data: s_axi_awvalid, s_axi_awready, s_
      - STATUS
      - RO
      -
-     - [3:0] host N has no pending, outstanding or quarantined tag, a few clk_half cycles after the last change; [8] the function table is cleared and lookups run
+     - [3:0] host N has no pending, outstanding or quarantined tag, at most 8 clk_half cycles after the last change; [8] the function table is cleared and lookups run
    * - 0x0008
      - TICK_DIVIDER
      - RW
      - 5311
-     - [15:0] clk_qtr cycles per tick, less one (5311 gives 25 us)
+     - [15:0] clk_qtr cycles per tick, less one (below 4, expiries come late). 5311 gives 25 us.
    * - 0x000C
      - QUARANTINE
      - RW
@@ -394,7 +394,7 @@ The slave has a 16-bit address and 32-bit data: s_axi_awvalid, s_axi_awready, s_
      - EVENT_COUNT_N
      - RO
      - 0
-     - events of host N taken into the log, wrapping
+     - [31:0] events of host N taken into the log, wrapping
    * - 0x0030 + 4N
      - LOST_COUNT_N
      - RO
@@ -416,7 +416,7 @@ The slave has a 16-bit address and 32-bit data: s_axi_awvalid, s_axi_awready, s_
      - 0
      - [4K+3:4K] timeout code of function 8W + K, K = 0 to 7
 
-Unused bits read 0. Address 0x007C (code 15) is not mapped, since code 1111 means that the function's timeouts are disabled. EXPIRY_COUNT_N counts in the same clk_half cycle as EVENT_COUNT_N, so after an expiry event of host N is taken into the log both registers read one more, or EXPIRY_COUNT_N stays at 0xFFFF. A host reset clears neither. TICK_DIVIDER and QUARANTINE reach the partitions within 4 clk_half cycles of the write's response, and apply from the next tick.
+Unused bits read 0. Address 0x007C (code 15) is not mapped, since code 1111 means that the function's timeouts are disabled. EXPIRY_COUNT_N counts in the same clk_half cycle as EVENT_COUNT_N, so after an expiry event of host N is taken into the log both registers read one more, or EXPIRY_COUNT_N stays at 0xFFFF. A host reset clears neither. TICK_DIVIDER and QUARANTINE reach the partitions within 4 clk_half cycles of the write's response, and apply from then on.
 
 Timeout reset values, in ticks of 25 us, are chosen inside the PCIe Completion Timeout ranges:
 
@@ -457,7 +457,7 @@ Timeout reset values, in ticks of 25 us, are chosen inside the PCIe Completion T
      - reserved
      - 400 (10 ms)
 
-The function table is read and written through FUNCTION_W. A write reaches all four lookup replicas in the same clk_half cycle. A lookup taken before that cycle gets the old code, and one after gets the new code. Software can't see which cycle that is, so the order of a table write and a tag request for the same function is free: the tag gets the old or the new code. Software writes a function's code before it lets the function issue reads. A read of FUNCTION_W returns the last value written.
+The function table is read and written through FUNCTION_W. A write reaches all four lookup replicas in the same clk_half cycle. A lookup taken before that cycle gets the old code, and one after gets the new code. Software can't see which cycle that is, so the order of a table write and a tag request for the same function is free: the tag gets the old or the new code. A tag requested after the write's response gets the new code. A TIMEOUT_C write likewise applies to every tag requested after its response, and one requested before gets the old or the new timeout. Software writes a function's code before it lets the function issue reads. A read of FUNCTION_W returns the last value written.
 
 Shift mode
 ----------
