@@ -9,12 +9,13 @@ SIGNOFF_RECORD ?= 0
 
 all: ci
 
-# The own checks and the hand-off judge the current release, 1.2: its
-# sources and sign-off outputs, and the layouts of release 1.1, which it keeps
-DESIGN_JSON ?= designs/ctt_top_1_2.json
-CHAN_SIGNOFF ?= build/signoff/ctt_chan_1_2
-TOP_SIGNOFF ?= build/signoff/ctt_top_1_2
-CHECK_CHAN_ODB ?= build/ctt_chan_1_1/6_final.odb
+# The own checks and the hand-off judge the current release, 1.3: its
+# sources and sign-off outputs, the partition's layout of release 1.3 and
+# the top's of release 1.1, which it keeps
+DESIGN_JSON ?= designs/ctt_top_1_3.json
+CHAN_SIGNOFF ?= build/signoff/ctt_chan_1_3
+TOP_SIGNOFF ?= build/signoff/ctt_top_1_3
+CHECK_CHAN_ODB ?= build/ctt_chan_1_3/6_final.odb
 CHECK_TOP_ODB ?= build/ctt_top_1_1/6_final.odb
 export DESIGN_JSON
 
@@ -23,6 +24,8 @@ export DESIGN_JSON
 -include flow/release.mk flow/release_chan.mk flow/release_top.mk flow/tests_1_1.mk
 # Release 1.2: the bench fixes and the seed regression
 -include flow/release_1_2.mk
+# Release 1.3: the quarantine counts from the expiry, as a functional ECO on the partition
+-include flow/release_1_3.mk
 
 # Checks that run on every landing
 ci:
@@ -32,14 +35,14 @@ ci:
 model:
 	$(MAKE) -C model
 
-bench: release-1.2-sources
-	$(SIGNOFF) run signoff/ctt_top_1_2.toml --only lock,design,bench --out build/signoff/bench_top -j $(CORES)
+bench: release-1.3-sources
+	$(SIGNOFF) run signoff/ctt_top_1_3.toml --only lock,design,bench --out build/signoff/bench_top -j $(CORES)
 
-bench-chan: release-1.2-sources
-	$(SIGNOFF) run signoff/ctt_chan_1_2.toml --only lock,design,bench --out build/signoff/bench_chan -j $(CORES)
+bench-chan: release-1.3-sources
+	$(SIGNOFF) run signoff/ctt_chan_1_3.toml --only lock,design,bench --out build/signoff/bench_chan -j $(CORES)
 
-mutants: release-1.2-sources
-	$(SIGNOFF) run signoff/ctt_top_1_2.toml --only mutants --out build/signoff/mutants_top -j $(CORES)
+mutants: release-1.3-sources
+	$(SIGNOFF) run signoff/ctt_top_1_3.toml --only mutants --out build/signoff/mutants_top -j $(CORES)
 
 # Both levels from the checkout to GDS, sign-off at each level and the own
 # checks (hours; outside CI)
@@ -55,8 +58,8 @@ clean:
 # stage can start from here.
 .PHONY: handoff handoff-chan view-check view-check-selftest handoff-gds-selftest
 handoff handoff-chan view-check view-check-selftest handoff-gds-selftest:
-	$(MAKE) --no-print-directory -f flow/handoff.mk $@ CHAN_BUILD=$(CHAN_1_1_BUILD) TOP_BUILD=$(TOP_1_1_BUILD) \
-	  CHAN_VIEWS=$(CHAN_1_1_VIEWS) CHAN_SIGNOFF=$(CHAN_SIGNOFF) TOP_SIGNOFF=$(TOP_SIGNOFF)
+	$(MAKE) --no-print-directory -f flow/handoff.mk $@ CHAN_BUILD=$(CHAN_1_3_BUILD) TOP_BUILD=$(TOP_1_3_BUILD) \
+	  CHAN_VIEWS=$(CHAN_1_3_VIEWS) CHAN_SIGNOFF=$(CHAN_SIGNOFF) TOP_SIGNOFF=$(TOP_SIGNOFF)
 
 # Committed copies of each level's hand-off abstract and timing models, which
 # the rebuilt check of its sign-off configuration compares with build/handoff.

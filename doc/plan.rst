@@ -174,7 +174,7 @@ The record, 64 bits in each record bank, holds:
 
 State, generation, slot and the untimed bit live in flops, so a host reset clears every tag in one cycle, idle is seen at once, and the scanner can tell a live wheel bit from a stale one without a bank read.
 
-A tag moves free, pending (handed out, lookup in flight), outstanding (record written, wheel bit set), then back to free on its last completion. On expiry it goes outstanding to quarantined, with an expiry event, and its deadline moves on by QUARANTINE whole wheel rotations (16 ticks each), so its wheel bit stays where it is. The scanner frees it when that deadline passes. The free list is a FIFO of tag indices in flops, reset to 0 to 255, with a pop for the allocator and two return ports: the matcher's retire and the scanner's release.
+A tag moves free, pending (handed out, lookup in flight), outstanding (record written, wheel bit set), then back to free on its last completion. On expiry it goes outstanding to quarantined, with an expiry event, and the update stage writes it a new deadline taken from the tick count in that stage. The new deadline keeps the tag's slot, so its wheel bit stays where it is, and its bits [20:4] are tick[20:4] + QUARANTINE, plus one more where the slot lies behind tick[3:0] (QUARANTINE = 0 acts as 1). The scanner frees the tag at the first check of its slot once that deadline has passed. So the quarantine lasts at least QUARANTINE x 16 ticks from the tick of the expiry and less than QUARANTINE x 16 + 16, however late the expiry check came, plus any delay of the scan itself. For example, with QUARANTINE = 16 a tag of slot 5 whose expiry check comes at tick 1,000 (tick[3:0] = 8) gets the deadline 1,269 and is freed 269 ticks after its expiry. The free list is a FIFO of tag indices in flops, reset to 0 to 255, with a pop for the allocator and two return ports: the matcher's retire and the scanner's release.
 
 Record banks
 ~~~~~~~~~~~~
@@ -217,7 +217,7 @@ Timing wheel
 
 The wheel RAM (fakeregfile_128x64, write on clk_half, read on clk_qtr) holds 64 tags per row and 4 rows per slot, so 16 slots use rows 0 to 63 and rows 64 to 127 stay idle. Row {slot, index[7:6]} holds the bit of tag index in column index[5:0].
 
-A tick is TICK_DIVIDER + 1 clk_qtr cycles. At each tick the scanner reads the 4 rows of slot tick[3:0] on the read port. For each row it keeps the bits of tags that are outstanding or quarantined in this slot and not untimed, using the state and slot flops, and sends a check for each kept bit to the record pipeline. A check reads the record and compares the deadline {record deadline, slot} with the tick count modulo 2^21: the deadline has passed when (tick - deadline) mod 2^21 < 2^20. An outstanding tag whose deadline has passed is expired (event, quarantine, record update). A quarantined one is released to the free list. Bits of tags that are neither live in this slot nor pending are queued as clears.
+A tick is TICK_DIVIDER + 1 clk_qtr cycles. At each tick the scanner reads the 4 rows of slot tick[3:0] on the read port. For each row it keeps the bits of tags that are outstanding or quarantined in this slot and not untimed, using the state and slot flops, and sends a check for each kept bit to the record pipeline. A check reads the record and compares the deadline {record deadline, slot} with the tick count modulo 2^21: the deadline has passed when (tick - deadline) mod 2^21 < 2^20. An outstanding tag whose deadline has passed is expired (event, quarantine, new deadline, see Tags and records). A quarantined one is released to the free list. Bits of tags that are neither live in this slot nor pending are queued as clears.
 
 Inserts and clears share the write port as masked writes. Inserts go first, and clears take only cycles that no insert needs, since one port can't take an insert and a clear for every tag at full rate. Correctness never depends on a clear. The arbiter decides each clear from the state and slot flops in the cycle it writes: a bit is cleared only if its tag is free, or outstanding or quarantined in another slot, and a pending tag's bit is never cleared. So a clear can't remove the bit of a tag that was handed out again.
 
@@ -245,7 +245,7 @@ Protocol models
 
 We checked the tag protocol and the record pipeline in Murphi before the record pipeline's RTL was written (model/, run by make model, outside CI). The message model follows one host with 2 tags, 2 lookup credits, a 2-entry event queue and one host reset. It checks that every tag retires once, that a context goes only to an outstanding tag and carries the record and generation of the read that owns it, that a lookup answer is applied only to its own request, and that a pending tag can always still become outstanding and an outstanding one retire. It leaves out time, overrun, AXI traffic to the function table and the block reset. It passes with 781,560 states in about 20 s.
 
-The pipeline model runs the record pipeline and the wheel cycle by cycle with 2 tags, 2 wheel slots and a 2-bit tick count. It checks that the update stage sees the newest record of its tag, that the current copy holds the newest record, that an outstanding tag always has its wheel bit, that no tag expires early or is left behind its deadline, and that no queue or register overruns. To finish in five minutes it gives the two tags reads of fixed length, sends headers only to tags in use, lets ticks come only while the scanner is idle, clears wheel bits in every free write cycle and has no liveness check. It leaves out the host reset, the lookup path, the event queue and clock gating. It passes with 8,768,880 states in about 150 s.
+The pipeline model runs the record pipeline and the wheel cycle by cycle with 2 tags, 2 wheel slots and a 2-bit tick count. It checks that the update stage sees the newest record of its tag, that the current copy holds the newest record, that an outstanding tag always has its wheel bit, that no tag expires early or is left behind its deadline, and that no queue or register overruns. To finish in five minutes it gives the two tags reads of fixed length, sends headers only to tags in use, lets ticks come only while the scanner is idle, clears wheel bits in every free write cycle and has no liveness check. It leaves out the host reset, the lookup path, the event queue and clock gating. It also moves a quarantined tag's deadline on by QUARANTINE rotations from its old deadline, not from the tick of the expiry as the RTL does, because its 2-bit tick count has no room for the longer quarantine, so it does not check how long a quarantine lasts. It passes with 8,768,880 states in about 150 s.
 
 The pipeline model found two faults in the first version of this plan, and make model with FIXES=false still shows both:
 
@@ -257,7 +257,7 @@ The models also showed that every write decided at the update stage must reach t
 Partition ports
 ---------------
 
-The south ports carry the block's names without the hN_ prefix (cpl_valid, cpl_hdr, ctx_valid, ctx_data, treq_valid, treq_desc, treq_ready, treq_tag, treq_phase) and host_rst_n for hN_rst_n. The partition's treq_tag is the 8-bit tag index, and the top adds tag[9:8] = 01, so that no partition output is a constant. The north ports are:
+The south ports carry the block's names without the hN\_ prefix (cpl_valid, cpl_hdr, ctx_valid, ctx_data, treq_valid, treq_desc, treq_ready, treq_tag, treq_phase) and host_rst_n for hN_rst_n. The partition's treq_tag is the 8-bit tag index, and the top adds tag[9:8] = 01, so that no partition output is a constant. The north ports are:
 
 .. list-table::
    :header-rows: 1
@@ -518,6 +518,9 @@ A release is the layout of one commit, signed off at both levels. The README lis
    * - 1.2
      - five faults of the testbench and its reference model fixed, hand-off views committed
      - the layouts of 1.1, unchanged
+   * - 1.3
+     - the quarantine counts from the tick of the expiry event
+     - a functional ECO on the partition's routed database of 1.2; the top's layout of 1.1
 
 A later release never runs the flow again from synthesis. Its change is made as an ECO on the routed databases that the 1.0 flow builds, so that base must stay buildable from the checkout. rtl/, tb/, the constraints and every 1.0 stage script keep their content, and since a stage reruns only when the content of an input changes, make finds the 1.0 databases up to date or builds them again exactly as they were. A release's RTL and bench changes are patches in eco/ (for 1.1, eco/1.1/rtl.patch and eco/1.1/tb.patch), which make applies in order to a copy of rtl/ and tb/ in build/1.1 (flow/scripts/release_sources.sh). Its ECO stages read the 1.0 databases and write into folders of their own, and it has its own sign-off configurations with the same locked limits and a [frozen] table whose start is the 1.0 database. ``make signoff`` builds 1.0, applies the 1.1 stages and signs off 1.2 on their layouts.
 
@@ -575,6 +578,56 @@ Release 1.1 stages (flow/release.mk, flow/release_chan.mk, flow/release_top.mk):
 The 1.0 scripts run again on the 1.1 folders through TOP_BUILD, CHAN_BUILD and CHAN_VIEWS, and each finds its input under the name that the 1.0 flow gives it.
 
 Release 1.2 changes the testbench alone. A seed regression (``make regress``) ran every test of the bench over 200 seeds, 400 for expiry and axi, and release 1.1's bench failed 295 of its 2,600 runs. Every failure traced back to the bench or its reference model, and none to the RTL, so the layouts of release 1.1 are those of release 1.2 and no spare cell is used. eco/1.2/tb.patch applies on top of 1.1's patches in build/1.2, and the 1.2 sign-off configurations judge 1.1's layouts with the 1.2 bench, with [frozen] against 1.1's final databases. runs/regress.rst gives the classes and their fixes.
+
+Release 1.3 changes the partition's RTL (eco/1.3/rtl.patch) and adds a directed quarantine case to the bench (eco/1.3/tb.patch), in build/1.3. Its stages (flow/release_1_3.mk) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - stage
+     - script
+     - reads
+     - writes
+   * - ctt_chan
+     - synthesis of the 1.3 RTL
+     - the 1.0 synthesis, unchanged
+     - build/1.3/rtl
+     - build/ctt_chan_1_3/synth.v
+   * - ctt_chan
+     - the patch's nets and its proof
+     - flow/scripts/eco_redrive.py, with eco/1.3/ctt_chan_patch.v
+     - both synthesized netlists
+     - build/ctt_chan_1_3/eco_redrive/redrive.txt
+   * - ctt_chan
+     - functional ECO
+     - flow/ctt_chan/eco_function.tcl
+     - build/ctt_chan_1_1/5_eco2.odb
+     - build/ctt_chan_1_3/5_eco2.odb
+   * - ctt_chan
+     - fill, netlist, parasitics, GDS and views
+     - flow/ctt_chan/final.tcl and flow/ctt_top/chan_views.tcl, as in 1.0
+     - build/ctt_chan_1_3/5_eco2.odb
+     - build/ctt_chan_1_3/6_final.odb, build/chan_views_1_3
+   * - ctt_top
+     - the block's GDS with the 1.3 partition
+     - flow/scripts/write_gds.py
+     - build/ctt_top_1_1/final.def, build/ctt_chan_1_3/final.gds
+     - build/ctt_top_1_3/final.gds
+
+The 1.3 sign-off configurations judge the partition against release 1.2's final database and the top, whose layout is 1.1's, against 1.0's, as 1.2 did.
+
+RTL change of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The matcher takes the whole tick count and two more inputs: tick_due from the wheel (the divider count has reached TICK_DIVIDER) and qtr_edge from the clock control (the clk_root edge that ends this cycle is a clk_qtr edge, which is the registered enable of the clk_qtr gate). Their AND, tick_step, says that the tick steps at the end of the update stage's cycle, so the expiry event, which takes its tick a cycle later, carries the next tick. The new deadline is tick[20:4] + QUARANTINE, plus one where the slot lies behind the event's tick (slot < tick[3:0], or slot <= tick[3:0] when tick_step is set). In the synthesized partition this changes the next state of 34 registers: expire_data[62:46] and forward_record[62:46] of the record pipeline, which both take the expiry's record.
+
+Functional ECO of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.0's netlist the old sum, deadline + rotations, is one net per bit that both changed registers read. eco/1.3/ctt_chan_patch.v computes the new deadline from registers only (the tick, QUARANTINE, the two slot sources of the update stage, the divider count and TICK_DIVIDER, and the clk_qtr gate's enable), and its outputs take over those 17 nets from their old drivers. flow/scripts/eco_redrive.py finds each net as the one gate output that both registers' cones share and whose cone holds a QUARANTINE register. Seven of the nets carry the inverted sum, so those outputs of the patch are inverted. The script maps the patch with the synthesis's own ABC settings, with parallel-prefix adders, and proves release 1.0's netlist with the patch in place equal to the new netlist at every register, memory and port before the stage edits anything. Synthesis named two registers otherwise in the new netlist (qtr_enable_q after the port that it now drives, and the merged pair s1_span[0] and s1_lower[0]), and the proof pairs them by name. The old drivers of the taken nets stay in place with their outputs open, since a frozen layout removes no cell.
+
+The stage places the patch cells as release 1.1's stages placed new cells (free spans near their connections, every cell of release 1.2 LOCKED), and routes only the changed nets. If setup misses after routing, the patch cells alone are sized and buffered, with every cell of release 1.2 marked dont_touch, and their nets are routed again. The stage fails on a router marker, a setup miss or a hold miss.
 
 RTL change of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~

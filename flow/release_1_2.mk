@@ -11,11 +11,11 @@ release-1.2-sources:
 
 # Seed regression (outside CI): every test of the bench over 200 seeds, 400
 # for expiry and axi, side by side. REGRESS_RELEASE picks the sources.
-REGRESS_RELEASE ?= 1.2
+REGRESS_RELEASE ?= 1.3
 REGRESS_JOBS ?= 8
 regress_design = designs/ctt_top_$(subst .,_,$(REGRESS_RELEASE)).json
 
-regress: release-1.1-sources release-1.2-sources
+regress: release-1.1-sources release-1.2-sources release-1.3-sources
 	python3 scripts/regress.py --design $(regress_design) --out build/regress/$(REGRESS_RELEASE) \
 	  --jobs $(REGRESS_JOBS) --label "release $(REGRESS_RELEASE), commit $$(git rev-parse --short HEAD)"
 

@@ -28,45 +28,51 @@ step() {
 # Function: lock, design, bench, coverage and mutants at the top, on the
 # sources of the current release (rtl/ and tb/ with the patches of eco/)
 function_group() {
-  step top-function signoff run signoff/ctt_top_1_2.toml --only lock,design,bench,coverage,mutants \
+  step top-function signoff run signoff/ctt_top_1_3.toml --only lock,design,bench,coverage,mutants \
     --out build/ci/top -j "$function_cores"
 }
 order+=(top-function)
 
 # Partition: its bench, then placement through the scan stitch with the
 # constraints, memories and supplies in both modes, the floorplan rules and
-# their self-test, and the early sign-off checks of constraints and taps
+# their self-test, the early sign-off checks of constraints and taps, and
+# the proof of release 1.3's patch against the new RTL's netlist with its
+# self-test
 # The partition's layout flow is release 1.0's, unchanged; release 1.0's
 # bench runs once more on its own sources, which the base flow builds
 partition_group() {
-  step chan-function signoff run signoff/ctt_chan_1_2.toml --only lock,design,bench --out build/ci/chan -j "$partition_cores"
+  step chan-function signoff run signoff/ctt_chan_1_3.toml --only lock,design,bench --out build/ci/chan -j "$partition_cores"
   step base-function signoff run signoff/ctt_top.toml --only lock,design,bench --out build/ci/base -j "$partition_cores"
   step chan-place make chan-gpl-check CORES="$partition_cores"
   step chan-floorplan-rules make chan-floorplan-check CORES="$partition_cores"
   step floorplan-check-fails-on-bad-case make floorplan-check-selftest CORES="$partition_cores"
-  step chan-early signoff run signoff/ctt_chan_1_2.toml --early build/ctt_chan/3_scan.odb --out build/ci/chan_early \
+  step chan-early signoff run signoff/ctt_chan_1_3.toml --early build/ctt_chan/3_scan.odb --out build/ci/chan_early \
     -j "$partition_cores"
+  step chan-patch make chan-1.3-patch-check CORES="$partition_cores"
+  step chan-patch-fails-on-bad-case make chan-1.3-patch-selftest CORES="$partition_cores"
 }
-order+=(chan-function base-function chan-place chan-floorplan-rules floorplan-check-fails-on-bad-case chan-early)
+order+=(chan-function base-function chan-place chan-floorplan-rules floorplan-check-fails-on-bad-case chan-early
+  chan-patch chan-patch-fails-on-bad-case)
 
 # Four-state reset check and its self-test, then the top's constraints on
 # its synthesized netlist
 top_group() {
-  step reset-x make reset-x DESIGN_JSON=designs/ctt_top_1_2.json
-  step reset-x-fails-without-reset make reset-x-selftest DESIGN_JSON=designs/ctt_top_1_2.json
+  step reset-x make reset-x DESIGN_JSON=designs/ctt_top_1_3.json
+  step reset-x-fails-without-reset make reset-x-selftest DESIGN_JSON=designs/ctt_top_1_3.json
   step expiry-saturation make expiry-saturation
   step expiry-saturation-fails-on-bad-case make expiry-saturation-selftest
   step top-synth make top-1.1-synth CORES="$top_cores"
-  step top-early signoff run signoff/ctt_top_1_2.toml --early build/ctt_top_1_1/synth.v --out build/ci/top_early \
+  step top-early signoff run signoff/ctt_top_1_3.toml --early build/ctt_top_1_1/synth.v --out build/ci/top_early \
     -j "$top_cores"
   step regress-fails-on-bad-case make regress-selftest
   step regress-classes-make-the-bench-fix make regress-classes-selftest
+  step quarantine-fails-on-bad-case make quarantine-selftest
 }
 order+=(reset-x reset-x-fails-without-reset expiry-saturation expiry-saturation-fails-on-bad-case top-synth top-early
-  regress-fails-on-bad-case regress-classes-make-the-bench-fix)
+  regress-fails-on-bad-case regress-classes-make-the-bench-fix quarantine-fails-on-bad-case)
 
 # The release's sources first: every group reads them
-make release-1.1-sources release-1.2-sources > "$results/release-sources.log" 2>&1 || { cat "$results/release-sources.log"; exit 1; }
+make release-1.1-sources release-1.2-sources release-1.3-sources > "$results/release-sources.log" 2>&1 || { cat "$results/release-sources.log"; exit 1; }
 
 function_group &
 partition_group &

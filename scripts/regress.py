@@ -30,7 +30,7 @@ import time
 DEFAULT_TESTS = {
     "workload": 200, "idle": 200, "random": 200, "expiry": 400, "race": 200,
     "host_reset": 200, "block_reset": 200, "axi": 400, "backpressure": 200,
-    "contract": 200, "one_parity": 200,
+    "contract": 200, "one_parity": 200, "quarantine": 200,
 }
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog")
 

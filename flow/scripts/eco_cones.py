@@ -381,6 +381,7 @@ def main():
     parser.add_argument("--macro-lib", action="append", default=[])
     parser.add_argument("--out", required=True)
     parser.add_argument("--prefix", default="eco_1_1")
+    parser.add_argument("--top", default="ctt_top")
     parser.add_argument("--patch", help="patch module for the changed registers, in place of their new cones")
     args = parser.parse_args()
     work = os.path.abspath(args.out)
@@ -400,7 +401,7 @@ def main():
             out.write(f"read_verilog {os.path.abspath(path)}\n")
             out.write(f"write_json {work}/{tag}.json\n")
         yosys(script, f"{work}/{tag}_json.log")
-        netlists[tag] = Netlist(f"{work}/{tag}.json", macros)
+        netlists[tag] = Netlist(f"{work}/{tag}.json", macros, top=args.top)
     old, new = netlists["old"], netlists["new"]
 
     mapping, auto = register_map(old, new)

@@ -1,5 +1,6 @@
 # deliberate test bug: every logic cell of the partition but the spares swapped to SLVT
-read_db build/ctt_chan_1_1/6_final.odb
+set odb [expr {[info exists ::env(FAULT_CHAN_ODB)] ? $::env(FAULT_CHAN_ODB) : "build/ctt_chan_1_1/6_final.odb"}]
+read_db $odb
 read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 set db [ord::get_db]
 
@@ -13,4 +14,4 @@ foreach inst [[ord::get_db_block] getInsts] {
   incr swapped
 }
 puts "$swapped cells swapped to SLVT"
-write_db build/ctt_chan_1_1/6_final.odb
+write_db $odb

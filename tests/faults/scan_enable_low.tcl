@@ -1,5 +1,6 @@
 # deliberate test bug: the last flop of partition chain 0 has its scan enable tied low
-read_db build/ctt_chan_1_1/6_final.odb
+set odb [expr {[info exists ::env(FAULT_CHAN_ODB)] ? $::env(FAULT_CHAN_ODB) : "build/ctt_chan_1_1/6_final.odb"}]
+read_db $odb
 set block [ord::get_db_block]
 
 proc driver_of {net} {
@@ -35,4 +36,4 @@ set enable [$flop findITerm SE]
 $enable disconnect
 $enable connect $tie
 puts "scan enable of [$flop getName] on [$tie getName]"
-write_db build/ctt_chan_1_1/6_final.odb
+write_db $odb
