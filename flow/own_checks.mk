@@ -15,7 +15,7 @@ own-checks: idle-power scan-shift cell-share floorplan-figures
 own-checks-selftest: idle-power-selftest scan-shift-selftest cell-share-selftest floorplan-figures-selftest
 
 idle-power:
-	POWER_OUT=$(CHECKS)/idle-power CORNER=$(CHECK_CORNER) bash scripts/idle_power.sh $(CHECK_CHAN_ODB)
+	POWER_OUT=$(CHECKS)/idle-power CORNER=$(CHECK_CORNER) bash scripts/idle_power.sh $(CHECK_CHAN_ODB) $(CHECK_TOP_ODB)
 
 scan-shift:
 	SCAN_OUT=$(CHECKS)/scan-shift bash scripts/scan_shift.sh $(CHECK_CHAN_ODB) $(CHECK_TOP_ODB)
@@ -31,10 +31,11 @@ floorplan-figures:
 # The workload run given as the idle one
 idle-power-selftest:
 	@mkdir -p $(CHECKS)
-	@if POWER_OUT=$(CHECKS)/idle-power-selftest IDLE_TEST=workload bash scripts/idle_power.sh $(CHECK_CHAN_ODB) \
-	    > $(CHECKS)/idle-power-selftest.log 2>&1; then \
+	@if POWER_OUT=$(CHECKS)/idle-power-selftest IDLE_TEST=workload CORNER=$(CHECK_CORNER) \
+	    bash scripts/idle_power.sh $(CHECK_CHAN_ODB) $(CHECK_TOP_ODB) > $(CHECKS)/idle-power-selftest.log 2>&1; then \
 	  echo "idle-power passed the workload run as idle"; exit 1; fi
-	@grep "of the workload's\|idle-power: FAIL" $(CHECKS)/idle-power-selftest/summary.txt
+	@grep "of the workload's" $(CHECKS)/idle-power-selftest/summary.txt
+	@grep -x "idle-power: FAIL" $(CHECKS)/idle-power-selftest/summary.txt
 	@echo "idle-power failed the workload run as idle, as it must"
 
 # A chain whose last flop has its scan enable tied low

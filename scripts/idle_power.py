@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""RTL activity of a partition as set_power_activity commands for its netlist"""
+"""RTL activity of one level of the block as set_power_activity commands for its netlist"""
 
 import argparse
 import re
@@ -9,10 +9,11 @@ import sys
 def parse_args():
     parser = argparse.ArgumentParser()
     parser.add_argument("vcd")
-    parser.add_argument("--scope", required=True, help="dotted path of the partition in the VCD")
+    parser.add_argument("--scope", required=True, help="dotted path of the level's instance in the VCD")
     parser.add_argument("--from-ns", type=float, required=True)
     parser.add_argument("--to-ns", type=float, required=True)
-    parser.add_argument("--netlist", required=True, help="the partition's gate-level Verilog")
+    parser.add_argument("--netlist", required=True, help="the level's gate-level Verilog")
+    parser.add_argument("--macro-pins", required=True, help="output pins of the macros, one 'instance pin' a line")
     parser.add_argument("--tcl", required=True, help="activity commands to write")
     return parser.parse_args()
 
@@ -41,6 +42,19 @@ def netlist_names(path):
             elif master.startswith("ICG"):
                 gates.add(name)
     return registers, gates, inputs
+
+
+def macro_pins(path):
+    """Output pins of the memories and partitions by their RTL names"""
+    pins = {}
+    with open(path) as listing:
+        for line in listing:
+            words = line.split()
+            if len(words) != 2:
+                sys.exit(f"{path}: unparsed line {line!r}")
+            instance = words[0].replace("\\", "")
+            pins[f"{instance}.{words[1]}"] = f"{escape(instance)}/{words[1]}"
+    return pins
 
 
 def read_vcd(path, scope, start, end):
@@ -136,9 +150,12 @@ def main():
     if end <= start:
         sys.exit("empty window")
     registers, gates, inputs = netlist_names(args.netlist)
+    outputs = macro_pins(args.macro_pins)
     signals = read_vcd(args.vcd, args.scope, start, end)
     if not signals:
         sys.exit(f"no signals below {args.scope} in {args.vcd}")
+    if not registers:
+        sys.exit(f"no registers in {args.netlist}")
     window = end - start
 
     # Density in transitions per ps; a register's QN is its RTL value inverted
@@ -151,22 +168,33 @@ def main():
         toggles, high = signals[rtl_name]
         matched_registers += 1
         toggling_registers += toggles > 0
-        lines.append(f"set_power_activity -pins [get_pins {{{escape(instance)}/QN}}] "
+        lines.append(f"set_power_activity -pins [activity_pin {{{escape(instance)}/QN}}] "
                      f"-density {toggles / window:.6g} -duty {1.0 - high / window:.4f}")
     matched_gates = 0
     for gate in sorted(gates):
         if f"{gate}.GCLK" in signals:
             toggles, high = signals[f"{gate}.GCLK"]
             matched_gates += 1
-            lines.append(f"set_power_activity -pins [get_pins {{{escape(gate)}/GCLK}}] "
+            lines.append(f"set_power_activity -pins [activity_pin {{{escape(gate)}/GCLK}}] "
                          f"-density {toggles / window:.6g} -duty {high / window:.4f}")
+
+    # Memory and partition outputs, which the timer can't propagate
+    matched_pins = 0
+    for name, pin in sorted(outputs.items()):
+        if name not in signals:
+            continue
+        toggles, high = signals[name]
+        matched_pins += 1
+        lines.append(f"set_power_activity -pins [activity_pin {{{pin}}}] "
+                     f"-density {toggles / window:.6g} -duty {high / window:.4f}")
+
     matched_inputs = 0
     for name, (toggles, high) in sorted(signals.items()):
         base = name.split("[")[0]
         if "." in name or base not in inputs or base == "clk_root":
             continue
         matched_inputs += 1
-        lines.append(f"set_power_activity -input_ports [get_ports {{{name}}}] "
+        lines.append(f"set_power_activity -input_ports [activity_port {{{name}}}] "
                      f"-density {toggles / window:.6g} -duty {high / window:.4f}")
 
     with open(args.tcl, "w") as out:
@@ -177,9 +205,12 @@ def main():
         out.write(f"set annotated_gates {matched_gates}\n")
         out.write(f"set netlist_gates {len(gates)}\n")
         out.write(f"set annotated_inputs {matched_inputs}\n")
+        out.write(f"set annotated_macro_pins {matched_pins}\n")
+        out.write(f"set macro_pins {len(outputs)}\n")
         out.write(f"set window_ns {window / 1000.0}\n")
     print(f"{args.vcd}: {matched_registers} of {len(registers)} registers ({toggling_registers} toggling), "
-          f"{matched_gates} of {len(gates)} clock gates, {matched_inputs} input bits over {window / 1000.0} ns")
+          f"{matched_gates} of {len(gates)} clock gates, {matched_pins} of {len(outputs)} macro output bits, "
+          f"{matched_inputs} input bits over {window / 1000.0} ns")
 
 
 if __name__ == "__main__":

@@ -139,13 +139,13 @@ built = "build/handoff/lib/ctt_chan_*.lib"
 # sign-off runs, so the timing checks read the hand-off's copies of the
 # partition's netlist and parasitics (tests/faults/signoff_outputs.sh).
 
-# Idle power, 4.6 minutes
+# Idle power of the block, 3.5 minutes
 [[fault]]
 patch = "tests/faults/idle_power_workload_as_idle.patch"
 command = "make idle-power"
 says = "idle-power: FAIL"
 release = true
-needs = ["build/ctt_chan_1_3/6_final.odb"]
+needs = ["build/ctt_chan_1_3/6_final.odb", "build/ctt_top_1_1/6_final.odb"]
 
 # Scan shift of the partition alone, 1.5 minutes
 [[fault]]

@@ -370,9 +370,12 @@ report_stage_timing $build/reports/$output_stage
 # Paths into the registers that read the new deadline
 set data_pins {}
 foreach inst [$block getInsts] {
-  if {[regexp {^u_record_pipe\.(expire_data|forward_record)\[(4[6-9]|5[0-9]|6[0-2])\]} [$inst getName]]} {
-    lappend data_pins [get_pins [db_name [$inst getName]]/D]
+  if {[regexp {^u_record_pipe\.(expire_data|forward_record)\\\[(4[6-9]|5[0-9]|6[0-2])\\\]} [$inst getName]]} {
+    lappend data_pins [get_pins [string map {\\ {}} [$inst getName]]/D]
   }
+}
+if {[llength $data_pins] != 34} {
+  error "eco function: [llength $data_pins] deadline registers found, 34 expected"
 }
 report_checks -path_delay max -to $data_pins -group_path_count 5 -endpoint_path_count 1 \
   -fields {slew cap input_pins fanout} -digits 1 > $build/reports/${output_stage}_deadline.setup.rpt

@@ -1,4 +1,4 @@
-// The testbench with a dump of partition 0 over a window of its run
+// The testbench with a dump of the whole block over a window of its run
 `timescale 1ns / 1ps
 
 module ctt_power_tb;
@@ -17,7 +17,7 @@ module ctt_power_tb;
     end else begin
       #(from_ns);
       $dumpfile(file);
-      $dumpvars(0, bench.dut.u_chan0);
+      $dumpvars(0, bench.dut);
       #(to_ns - from_ns + 1.0);
       $dumpflush;
       $display("POWER DUMP %0.1f to %0.1f ns in %s", from_ns, to_ns, file);
