@@ -47,8 +47,9 @@ chan-clock-report:
 	$(call timing_sessions,scripts/clock_report.tcl,clock_report,$(CHECKS)/chan_clock_report,$(TIMING_MODES),$(CLOCK_CORNERS),LEVEL=chan)
 
 # Self-tests: each bad input must stop the script with a failed figure.
-# A partition without its SPEF, a partition SPEF cut short, and a slack
-# requirement that no design meets.
+# A partition without its SPEF, a partition SPEF cut short, a slack
+# requirement that no design meets, and the views' clk_half multicycles
+# left in, which must fail the clk_half edge.
 selftest_flat = $(CHECKS)/flat_timing_selftest
 
 flat-timing-selftest:
@@ -73,6 +74,11 @@ flat-timing-selftest:
 	  echo "flat timing passed a required slack of 100 ns"; exit 1; \
 	fi
 	@grep -m3 "FAIL" $(selftest_flat)/slack/out/summary.txt
+	@if LEVEL=flat MODE=func CORNER=SS OUT=$(selftest_flat)/view_multicycles/out KEEP_VIEW_MULTICYCLES=1 \
+	    $(timing_env) $(timing_sta) scripts/flat_timing.tcl > $(selftest_flat)/view_multicycles.log 2>&1; then \
+	  echo "flat timing passed with the views' multicycles read flat"; exit 1; \
+	fi
+	@grep "clk_half to top setup edge .*FAIL" $(selftest_flat)/view_multicycles/out/summary.txt
 	@echo "flat timing failed each bad input, as it must"
 
 # The clock report must fail without the partition's SPEF, and with limits
