@@ -138,3 +138,11 @@ chan-1.3-patch-selftest: $(CHAN_1_0_BUILD)/synth.v $(CHAN_1_3_BUILD)/synth.v
 	  echo "the patch proof passed taken nets of the wrong polarity"; exit 1; fi
 	@grep "points differ" build/patch_check/wrong.log
 	@echo "the patch proof failed taken nets of the wrong polarity, as it must"
+
+# Layout picture of the routed partition with the patch cells marked
+.PHONY: chan-1.3-picture
+runs/ctt_chan_eco_1_3.png: $(CHAN_1_3_BUILD)/6_final.odb flow/ctt_chan/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=$@ PICTURE_DB=$(CHAN_1_3_BUILD)/6_final.odb $(chan_1_3_openroad) \
+	  flow/ctt_chan/eco_picture.tcl
+
+chan-1.3-picture: runs/ctt_chan_eco_1_3.png
