@@ -41,6 +41,8 @@ ctt_top is a hard block of 497.45 x 198.99 um with one clock pin. It holds four 
 
 Release 1.2 (runs/release_1_2.rst) changes only the bench and its reference model (runs/regress.rst), so the layouts, the hand-off files and every figure on this page are those of release 1.1, built again by one ``make signoff`` from a clean clone. Nothing changes at the ports or in the registers: the RTL, the netlists, the GDS, the abstracts and the timing models are release 1.1's, and no spare cell was used. Two sentences of doc/interface.rst (Expiry and quarantine) now state what the design already did and what a driver must expect: the scanner checks one tag at most every four clk_core cycles and reads a slot's four wheel rows one per clk_qtr cycle, so an expiry comes later, never early and never lost, when more tags fall due in one tick or TICK_DIVIDER is below 4; and a quarantined tag returns to the free order at the scanner's first check after its quarantine ends, so a busy event path holds up its return as it holds up an expiry. The hand-off LEF and Liberty of both levels are also committed under views/ (views/ctt_chan, views/ctt_top), as generated files that name their generator, and the release's sign-off compares them with the files that ``make handoff`` writes (``rebuilt``).
 
+Release 1.3 (runs/release_1_3.rst) changes the partition: an expired tag's quarantine counts from the tick that its expiry event carries (doc/interface.rst, Expiry and quarantine), made as a functional ECO on the routed partition of release 1.2 (227 cells added, none moved or removed). The partition's ports, pins, outline and port budgets are unchanged, and its abstract differs from release 1.2's only in its header line, while its timing models' table entries move by at most 5.5 ps (func SS, max) and 2.7 ps (func FF, min). The top's layout is release 1.1's, and the block's GDS holds the 1.3 partition in its four places. Flat timing now gives the paths between the partitions' clk_half registers and the top one clk_half period (+958.8 ps at SS at worst, h3_treq_tag[3]), and the block's idle standard-cell power is 9.08% of the workload's at SS, of which the top, whose clk_half runs in idle, keeps 79.5% of its own load power. Driver software sees the longer quarantine only where an expiry was held up.
+
 Figures on this page come from release 1.1 (runs/release_1_1.rst) unless a line says otherwise: the routed databases of both levels, their sign-off outputs, the hand-off built from them and the project's own checks on them. Release 1.1 keeps release 1.0's outline, pins, port budgets and constraints. It adds the EXPIRY_COUNT_N registers (doc/interface.rst), spare cells in both levels for later fixes in metal alone (doc/plan.rst, Spare cells), and timing models that carry the on-chip variation.
 
 Outline and pins

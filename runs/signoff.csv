@@ -56,6 +56,25 @@ ctt_chan_1_2,setup_slack_ns,0.001001
 ctt_chan_1_2,synth_cells,46814
 ctt_chan_1_2,timed_endpoints,29824
 ctt_chan_1_2,wire_length_um,277360
+ctt_chan_1_3,bench_cycles_per_completion,1.9794
+ctt_chan_1_3,bench_idle_end_ns,6630.2
+ctt_chan_1_3,bench_idle_start_ns,1630
+ctt_chan_1_3,bench_one_parity_cycles_per_completion,2.0117
+ctt_chan_1_3,bench_workload_end_ns,13677.4
+ctt_chan_1_3,bench_workload_start_ns,1912.4
+ctt_chan_1_3,cell_area_um2,6479.72
+ctt_chan_1_3,core_area_um2,14493.5
+ctt_chan_1_3,die_area_um2,15554.7
+ctt_chan_1_3,excepted_endpoints,4
+ctt_chan_1_3,exceptions,8
+ctt_chan_1_3,hold_slack_ns,0.008653
+ctt_chan_1_3,max_delays_ns,1
+ctt_chan_1_3,period_ns,1.1765
+ctt_chan_1_3,power_mw,27.7538
+ctt_chan_1_3,setup_slack_ns,0.000795
+ctt_chan_1_3,synth_cells,47020
+ctt_chan_1_3,timed_endpoints,29824
+ctt_chan_1_3,wire_length_um,280843
 ctt_top,bench_cycles_per_completion,1.9794
 ctt_top,bench_idle_end_ns,6630.2
 ctt_top,bench_idle_start_ns,1630
