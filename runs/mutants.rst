@@ -124,3 +124,8 @@ Release 1.2
 -----------
 
 Release 1.2's bench (eco/1.2/tb.patch) and its new sign-off seeds (random 11, expiry 5, axi 32 and 2400) keep the bars: ctt_chan 26 of 30 and 19 of 20 in its release run (build/signoff/ctt_chan_1_2 of the clean clone of be3d5c0), with the same survivors 3, 12, 13, 21 and 109; ctt_top 28 of 30 and 20 of 20 with survivors 21 and 27, in ``signoff run signoff/ctt_top_1_2.toml --only bench,coverage,mutants`` at commit be3d5c0 (build/signoff/fn_top_1_2) and in the top's release run of the same clone (build/signoff/ctt_top_1_2). The cause of expiry seed 5's failure is class A of the seed regression (runs/regress_scanner_load.rst), a fault of the bench; release 1.2's sign-off runs that seed.
+
+Release 1.3
+-----------
+
+Release 1.3's RTL (eco/1.3/rtl.patch) and bench (eco/1.3/tb.patch, the quarantine cases appended to the backpressure run) keep the bars: ctt_chan 26 of 30 and 19 of 20 in its record run (build/signoff/record_ctt_chan_1_3), with the same survivors 3, 12, 13, 21 and 109 and one more mutant proved equivalent; ctt_top 28 of 30 and 20 of 20 with survivors 21 and 27 in its release run (build/signoff/ctt_top_1_3). The partition's record run drew no mutant on the new tick_step or deadline logic (its mutants.csv names none of tick_step, slot_behind, qtr_edge or tick_due); a scratch copy of the RTL with tick_step removed passes the twelve sign-off runs without the quarantine cases and fails the third quarantine case (runs/release_1_3.rst).

@@ -186,3 +186,33 @@ One row per run that reached a stage. Figures are at SS with 5% OCV unless a row
      - none
      - 0 router markers, 0 deck markers
      - 3,415 top cells as sign-off counts them, 64,326 memories and partitions, 98,987 die
+   * - ctt_chan release 1.3, functional ECO runs 1 and 2 (runs/ctt_chan_eco_function.rst)
+     - ctt_chan
+     - def3ca5, before the patch's buffers
+     - detailed route of the ECO on release 1.2's partition
+     - -9.3 and -34.6 (divider count and QUARANTINE into expire_data[62])
+     - -0.05 and -0.08
+     - +8.6 at FF
+     - none
+     - 0 router markers
+     - not recorded
+   * - ctt_chan release 1.3 (runs/release_1_3.rst, runs/ctt_chan_eco_function.rst)
+     - ctt_chan
+     - 4df6893, in the working checkout, releases 1.0 and 1.1 built from an empty folder
+     - functional ECO, fill, GDS; signoff run --record: SIGNOFF PASS, 30 passed; --release: SIGNOFF PASS, 32 passed
+     - +0.8 (treq_phase, clk_root), +24.5 into the deadline registers; TT +35.1, FF +54.4
+     - 0
+     - +8.7 at FF; SS +33.8, TT +16.2
+     - none
+     - 0 router markers, 0 deck markers
+     - 6,480 standard cells as sign-off counts them, 1,685 memories, 15,555 die
+   * - ctt_top release 1.3 (runs/release_1_3.rst)
+     - ctt_top
+     - 4df6893, the same run, release 1.1's layout on the partition of the row above
+     - signoff run --record and --release: SIGNOFF PASS, 33 passed
+     - +33.0 (h3_treq_phase output); TT +71.9, FF +94.3; flat +24.7 (each partition's clk_core); partition-to-top clk_half at one period, +958.8
+     - 0
+     - +8.1 at FF on the partition's views; flat +6.3 at FF (u_chan1)
+     - none
+     - 0 router markers, 0 deck markers
+     - 3,415 top cells as sign-off counts them, 64,326 memories and partitions, 98,987 die

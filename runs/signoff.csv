@@ -135,3 +135,23 @@ ctt_top_1_2,setup_slack_ns,0.03318
 ctt_top_1_2,synth_cells,20956
 ctt_top_1_2,timed_endpoints,17290
 ctt_top_1_2,wire_length_um,212660
+ctt_top_1_3,bench_cycles_per_completion,1.9794
+ctt_top_1_3,bench_idle_end_ns,6630.2
+ctt_top_1_3,bench_idle_start_ns,1630
+ctt_top_1_3,bench_one_parity_cycles_per_completion,2.0117
+ctt_top_1_3,bench_workload_end_ns,13677.4
+ctt_top_1_3,bench_workload_start_ns,1912.4
+ctt_top_1_3,cell_area_um2,3414.52
+ctt_top_1_3,core_area_um2,97912.7
+ctt_top_1_3,die_area_um2,98987.2
+ctt_top_1_3,excepted_endpoints,1516
+ctt_top_1_3,exceptions,13
+ctt_top_1_3,hold_slack_ns,0.008098
+ctt_top_1_3,max_delays_ns,1.176
+ctt_top_1_3,multicycles,3
+ctt_top_1_3,period_ns,1.1765
+ctt_top_1_3,power_mw,126.025
+ctt_top_1_3,setup_slack_ns,0.032959
+ctt_top_1_3,synth_cells,20956
+ctt_top_1_3,timed_endpoints,17290
+ctt_top_1_3,wire_length_um,212660

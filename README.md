@@ -15,7 +15,7 @@ The specification is doc/plan.rst, the ports and registers doc/interface.rst, th
 | 1.0 | 04e5208 | one `make signoff SIGNOFF_RECORD=1` from a clean clone, then `make handoff`, `make view-check` and `signoff run --release` at each level (runs/release_1_0.rst) | the design as frozen |
 | 1.1 | bf5a843 | `signoff run --record` of ctt_chan_1_1 and ctt_top_1_1 and every own check on the ECO stages' layouts (runs/release_1_1.rst) | EXPIRY_COUNT_N as a functional ECO on the routed top, spare cells in both levels, timing models with the derates inside |
 | 1.2 | be3d5c0 (make signoff's order fixed in 675593f) | one `make signoff CORES=8 SIGNOFF_RECORD=1` from a clean clone with an empty build folder: release 1.0 built again, 1.1's stages on it, and `signoff run --release` of ctt_chan_1_2 and ctt_top_1_2 (runs/release_1_2.rst) | the bench's five faults fixed (eco/1.2/tb.patch), the seed regression, sign-off seeds that each fail with one class's fix left out, hand-off views under views/ checked by `rebuilt`, each own check's bad input as a `fault`; layouts unchanged |
-| 1.3 | COMMIT13 | `signoff run --record` and `signoff run --release` of ctt_chan_1_3 and ctt_top_1_3, and every own check, on the stages of flow/release_1_3.mk built step by step in this checkout from release 1.2's databases, which the stages of releases 1.0 and 1.1 built again from an empty build folder (runs/release_1_3.rst) | the quarantine counts from the tick of the expiry event (eco/1.3/rtl.patch) as a functional ECO on the partition, a directed quarantine test, flat timing of the partition-to-top clk_half paths at one period, idle power of the whole block |
+| 1.3 | 083cd6d (records to the commit that adds this row) | `signoff run --record` and `signoff run --release` of ctt_chan_1_3 and ctt_top_1_3, and every own check, on the stages of flow/release_1_3.mk built step by step in this checkout from release 1.2's databases, which the stages of releases 1.0 and 1.1 built again from an empty build folder (runs/release_1_3.rst) | the quarantine counts from the tick of the expiry event (eco/1.3/rtl.patch) as a functional ECO on the partition, a directed quarantine test, flat timing of the partition-to-top clk_half paths at one period, idle power of the whole block |
 
 A release's change never runs the flow again from synthesis. rtl/, tb/, the constraints and release 1.0's stage scripts keep their content, so make finds release 1.0's databases up to date or builds them again as they were, and release 1.1's RTL and bench changes are patches in eco/1.1 that make applies to a copy in build/1.1. Release 1.2's bench change is eco/1.2/tb.patch on top of those, in build/1.2, and release 1.3's RTL and bench changes are eco/1.3/rtl.patch and eco/1.3/tb.patch, in build/1.3. doc/plan.rst (Releases) describes the stages.
 
@@ -30,7 +30,7 @@ Figures come from the record and release runs of ctt_chan_1_3 and ctt_top_1_3 an
 | sustained completions, core cycles per header and host | at most 2.0 | 1.98 | signoff bench, test=workload |
 | setup, ctt_chan alone, func | 0 ps | SS +0.8 ps (treq_phase output; +24.5 into the new deadline registers), TT +35.1, FF +54.4 | signoff ctt_chan_1_3 slack |
 | hold, ctt_chan alone, func and shift | 0 ps | FF +8.7 ps (tag state to generation register), SS +33.8, TT +16.2 | signoff ctt_chan_1_3 slack |
-| setup and hold, ctt_top on the partition's views, both modes at SS, TT and FF | 0 ps | setup SS +33.2 ps (h3_treq_phase output), TT +72.0, FF +94.4; hold FF +8.1 ps, SS +36.6, TT +18.1; shift setup SS +1,059.1 ps | signoff ctt_top_1_2 slack |
+| setup and hold, ctt_top on the partition's views, both modes at SS, TT and FF | 0 ps | setup SS +33.0 ps (h3_treq_phase output), TT +71.9, FF +94.3; hold FF +8.1 ps, SS +36.6, TT +18.1; shift setup SS +1,059.1 ps | signoff ctt_top_1_3 slack |
 | flat timing, top and four partitions, both modes at SS and FF | 0 ps | setup +24.7 ps at worst (func SS, each partition's clk_core, the new deadline registers), +28.4 at clk_root; partition-to-top clk_half paths at one clk_half period, +958.8 ps at SS (h3_treq_tag[3]); hold +6.3 ps at worst (FF, into u_chan1's clk_half, func and shift), +36.6 ps at SS | make flat-timing |
 | insertion delay from the block pin, SS | clk_core 595 ps, divided clocks 715 ps | clk_core 524.0 ps, clk_half 528.1, clk_qtr 518.2 (clk_root 474.2); from the partition's own clk_root pin 413.4, 412.6, 407.6 | make clock-report, make chan-clock-report |
 | skew per domain in a partition, SS | 80 ps | clk_core 46.1, clk_half 42.2, clk_qtr 25.2, clk_root 29.9 ps | make chan-clock-report |
@@ -49,7 +49,7 @@ Figures come from the record and release runs of ctt_chan_1_3 and ctt_top_1_3 an
 | scan shift through every chain | every chain | all twelve chains (two in ctt_chan alone, ten at the block pins) shift with the traced length and polarity; top chain 1 holds 1,842 flops | make scan-shift |
 | four-state reset simulation | no unknown control output | pass | make reset-x |
 | EXPIRY_COUNT_N saturation | stops at 0xFFFF | pass, and fails against a limit of 0xFFFE | make expiry-saturation |
-| power on the workload, TT | (recorded) | ctt_chan 27.75 mW; ctt_top TOPPOWER mW | signoff power |
+| power on the workload, TT | (recorded) | ctt_chan 27.75 mW; ctt_top 126.0 mW | signoff power |
 | timing models against flat timing at the ports | within 10 ps (own tolerance) | every class within 0.5 ps, with the derates and without, both modes at SS and FF, on the final hand-off | make view-check |
 
 Figures that rest on the memories' typical-only views are estimates.
