@@ -15,7 +15,7 @@ The specification is doc/plan.rst, the ports and registers doc/interface.rst, th
 | 1.0 | 04e5208 | one `make signoff SIGNOFF_RECORD=1` from a clean clone, then `make handoff`, `make view-check` and `signoff run --release` at each level (runs/release_1_0.rst) | the design as frozen |
 | 1.1 | bf5a843 | `signoff run --record` of ctt_chan_1_1 and ctt_top_1_1 and every own check on the ECO stages' layouts (runs/release_1_1.rst) | EXPIRY_COUNT_N as a functional ECO on the routed top, spare cells in both levels, timing models with the derates inside |
 | 1.2 | be3d5c0 (make signoff's order fixed in 675593f) | one `make signoff CORES=8 SIGNOFF_RECORD=1` from a clean clone with an empty build folder: release 1.0 built again, 1.1's stages on it, and `signoff run --release` of ctt_chan_1_2 and ctt_top_1_2 (runs/release_1_2.rst) | the bench's five faults fixed (eco/1.2/tb.patch), the seed regression, sign-off seeds that each fail with one class's fix left out, hand-off views under views/ checked by `rebuilt`, each own check's bad input as a `fault`; layouts unchanged |
-| 1.3 | 083cd6d (records to the commit that adds this row) | `signoff run --record` and `signoff run --release` of ctt_chan_1_3 and ctt_top_1_3, and every own check, on the stages of flow/release_1_3.mk built step by step in this checkout from release 1.2's databases, which the stages of releases 1.0 and 1.1 built again from an empty build folder (runs/release_1_3.rst) | the quarantine counts from the tick of the expiry event (eco/1.3/rtl.patch) as a functional ECO on the partition, a directed quarantine test, flat timing of the partition-to-top clk_half paths at one period, idle power of the whole block |
+| 1.3 | 083cd6d (records to 3bb5d6c) | `signoff run --record` and `signoff run --release` of ctt_chan_1_3 and ctt_top_1_3, and every own check, on the stages of flow/release_1_3.mk built step by step in this checkout from release 1.2's databases, which the stages of releases 1.0 and 1.1 built again from an empty build folder (runs/release_1_3.rst) | the quarantine counts from the tick of the expiry event (eco/1.3/rtl.patch) as a functional ECO on the partition, a directed quarantine test, flat timing of the partition-to-top clk_half paths at one period, idle power of the whole block |
 
 A release's change never runs the flow again from synthesis. rtl/, tb/, the constraints and release 1.0's stage scripts keep their content, so make finds release 1.0's databases up to date or builds them again as they were, and release 1.1's RTL and bench changes are patches in eco/1.1 that make applies to a copy in build/1.1. Release 1.2's bench change is eco/1.2/tb.patch on top of those, in build/1.2, and release 1.3's RTL and bench changes are eco/1.3/rtl.patch and eco/1.3/tb.patch, in build/1.3. doc/plan.rst (Releases) describes the stages.
 
