@@ -174,7 +174,7 @@ The record, 64 bits in each record bank, holds:
 
 State, generation, slot and the untimed bit live in flops, so a host reset clears every tag in one cycle, idle is seen at once, and the scanner can tell a live wheel bit from a stale one without a bank read.
 
-A tag moves free, pending (handed out, lookup in flight), outstanding (record written, wheel bit set), then back to free on its last completion. On expiry it goes outstanding to quarantined, with an expiry event, and the update stage writes it a new deadline taken from the tick count in that stage. The new deadline keeps the tag's slot, so its wheel bit stays where it is, and its bits [20:4] are tick[20:4] + QUARANTINE, plus one more where the slot lies behind tick[3:0] (QUARANTINE = 0 acts as 1). The scanner frees the tag at the first check of its slot once that deadline has passed. So the quarantine lasts at least QUARANTINE x 16 ticks from the tick of the expiry and less than QUARANTINE x 16 + 16, however late the expiry check came, plus any delay of the scan itself. For example, with QUARANTINE = 16 a tag of slot 5 whose expiry check comes at tick 1,000 (tick[3:0] = 8) gets the deadline 1,269 and is freed 269 ticks after its expiry. The free list is a FIFO of tag indices in flops, reset to 0 to 255, with a pop for the allocator and two return ports: the matcher's retire and the scanner's release.
+A tag moves free, pending (handed out, lookup in flight), outstanding (record written, wheel bit set), then back to free on its last completion. On expiry it goes outstanding to quarantined, with an expiry event, and the update stage writes it a new deadline taken from the tick that its expiry event carries: the tick count in that stage, or the next one where the tick steps at the end of that cycle. The new deadline keeps the tag's slot, so its wheel bit stays where it is, and its bits [20:4] are that tick's [20:4] + QUARANTINE, plus one more where the slot lies behind that tick's [3:0] (QUARANTINE = 0 acts as 1). The scanner frees the tag at the first check of its slot once that deadline has passed. So the quarantine lasts at least QUARANTINE x 16 ticks from the tick of the expiry event and less than QUARANTINE x 16 + 16, however late the expiry check came, plus any delay of the scan itself. For example, with QUARANTINE = 16 a tag of slot 5 whose expiry check comes at tick 1,000 (tick[3:0] = 8) gets the deadline 1,269 and is freed 269 ticks after its expiry. The free list is a FIFO of tag indices in flops, reset to 0 to 255, with a pop for the allocator and two return ports: the matcher's retire and the scanner's release.
 
 Record banks
 ~~~~~~~~~~~~
