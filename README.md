@@ -2,7 +2,7 @@
 
 A PCIe completion timeout and tag tracker for a four-host SmartNIC endpoint, in ASAP7 at 850 MHz. Each of four host-channel partitions (ctt_chan) hands out 256 10-bit tags to its host's DMA read engine, keeps a record per tag in two SRAM banks, matches completions against the records, passes a context per completion to the DMA write path six cycles after its header, and retires every tag exactly once, by its last completion or by a timeout on a timing wheel. The top (ctt_top) holds the per-function timeout codes, the event log and the AXI4-Lite registers. All clocks come from the one pin clk_root (850 MHz): clk_core and its 2:1 and 4:1 divided copies clk_half and clk_qtr are made by clock gates.
 
-Release 1.1 adds the EXPIRY_COUNT_N registers (expiry events per host, doc/interface.rst) and spare cells at both levels, as ECO stages on the routed databases that release 1.0's flow builds, and hands off timing models with the on-chip variation inside. Release 1.2 changes the bench, not the design: a seed regression (`make regress`) failed 295 of 2,600 runs of release 1.1's bench, and their traces gave five causes, each a fault of the bench or of its reference model and none of the design (runs/regress.rst). eco/1.2/tb.patch fixes them, and every seed passes. Its layouts, views and ports are release 1.1's. Release 1.3 repairs the partition's quarantine, which a held-up expiry cut short: an expired tag now stays quarantined for QUARANTINE x 16 ticks counted from the tick of its expiry event, as a functional ECO on the routed partition of release 1.2 (runs/ctt_chan_eco_function.rst). It also times the partition-to-top clk_half paths flat at one clk_half period and measures idle power for the whole block (runs/release_1_3.rst).
+Release 1.1 adds the EXPIRY_COUNT_N registers (expiry events per host, doc/interface.rst) and spare cells at both levels, as ECO stages on the routed databases that release 1.0's flow builds, and hands off timing models with the on-chip variation inside. Release 1.2 changes the bench, not the design: a seed regression (`make regress`) failed 295 of 2,600 runs of release 1.1's bench, and their traces gave five causes, each a fault of the bench or of its reference model and none of the design (runs/regress.rst). eco/1.2/tb.patch fixes them, and every seed passes. Its layouts, views and ports are release 1.1's. Release 1.3 repairs the partition's quarantine, which a held-up expiry cut short: an expired tag now stays quarantined for QUARANTINE x 16 ticks counted from the tick of its expiry event, as a functional ECO on the routed partition of release 1.2 (runs/ctt_chan_eco_function.rst). It also times the partition-to-top clk_half paths flat at one clk_half period and measures idle power for the whole block (runs/release_1_3.rst). Release 1.4 corrects the specification's statement of that quarantine deadline (doc/plan.rst, Tags and records) and changes nothing of the design (runs/release_1_4.rst).
 
 ![routed ctt_top of release 1.1, its spare clusters (purple) and the functional ECO's cells (green) marked](runs/ctt_top_spares.png)
 
@@ -16,10 +16,13 @@ The specification is doc/plan.rst, the ports and registers doc/interface.rst, th
 | 1.1 | bf5a843 | `signoff run --record` of ctt_chan_1_1 and ctt_top_1_1 and every own check on the ECO stages' layouts (runs/release_1_1.rst) | EXPIRY_COUNT_N as a functional ECO on the routed top, spare cells in both levels, timing models with the derates inside |
 | 1.2 | be3d5c0 (make signoff's order fixed in 675593f) | one `make signoff CORES=8 SIGNOFF_RECORD=1` from a clean clone with an empty build folder: release 1.0 built again, 1.1's stages on it, and `signoff run --release` of ctt_chan_1_2 and ctt_top_1_2 (runs/release_1_2.rst) | the bench's five faults fixed (eco/1.2/tb.patch), the seed regression, sign-off seeds that each fail with one class's fix left out, hand-off views under views/ checked by `rebuilt`, each own check's bad input as a `fault`; layouts unchanged |
 | 1.3 | 083cd6d (records to 3bb5d6c) | `signoff run --record` and `signoff run --release` of ctt_chan_1_3 and ctt_top_1_3, and every own check, on the stages of flow/release_1_3.mk built step by step in this checkout from release 1.2's databases, which the stages of releases 1.0 and 1.1 built again from an empty build folder (runs/release_1_3.rst) | the quarantine counts from the tick of the expiry event (eco/1.3/rtl.patch) as a functional ECO on the partition, a directed quarantine test, flat timing of the partition-to-top clk_half paths at one period, idle power of the whole block |
+| 1.4 | 1fe1a7f | `signoff run --release` of ctt_chan_1_3 and ctt_top_1_3 in a checkout of 1fe1a7f on release 1.3's databases, and a CI dry run (runs/release_1_4.rst) | doc/plan.rst, Tags and records: the quarantine deadline stated from the tick that the expiry event carries, as release 1.3 builds it; design, layouts and views those of release 1.3 |
 
 A release's change never runs the flow again from synthesis. rtl/, tb/, the constraints and release 1.0's stage scripts keep their content, so make finds release 1.0's databases up to date or builds them again as they were, and release 1.1's RTL and bench changes are patches in eco/1.1 that make applies to a copy in build/1.1. Release 1.2's bench change is eco/1.2/tb.patch on top of those, in build/1.2, and release 1.3's RTL and bench changes are eco/1.3/rtl.patch and eco/1.3/tb.patch, in build/1.3. doc/plan.rst (Releases) describes the stages.
 
 ## Status
+
+**Release 1.4** is a document change: doc/plan.rst (Tags and records) now states the quarantine deadline from the tick that the expiry event carries, the update stage's tick or the next one where the tick steps at the end of that cycle, as release 1.3's matcher builds it. The design, its layouts, views and figures are release 1.3's, described below. ctt_chan_1_3 and ctt_top_1_3 pass `signoff run --release` on commit 1fe1a7f (runs/release_1_4.rst).
 
 **Release 1.3** changes the partition's RTL and layout and keeps the top's layout of release 1.1. An expired tag's quarantine now counts from the tick that its expiry event carries, so a held-up expiry no longer shortens it and a late completion is reported, never delivered. The change is a functional ECO on the routed partition of release 1.2: a 156-cell patch, proven against the new RTL's netlist, takes over the 17 nets of the old deadline sum, and 71 buffers feed it from the registers that it reads (runs/ctt_chan_eco_function.rst). The bench has a directed quarantine test that release 1.2's RTL fails. Flat timing now gives the partition-to-top clk_half paths one clk_half period, where it had given them two, and they pass with 958.8 ps to spare at SS. Idle power is measured for the whole block, the top included: 9.08% against 15%. ctt_chan_1_3 and ctt_top_1_3 are signed off with `signoff run --release` (runs/release_1_3.rst), and every own check passes. signoff/pending holds no item.
 
