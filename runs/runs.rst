@@ -216,3 +216,13 @@ One row per run that reached a stage. Figures are at SS with 5% OCV unless a row
      - none
      - 0 router markers, 0 deck markers
      - 3,415 top cells as sign-off counts them, 64,326 memories and partitions, 98,987 die
+   * - release 1.4 rebuild (runs/release_1_4.rst)
+     - both
+     - 1fe1a7f, make signoff CORES=8 SIGNOFF_RECORD=1 in a clean clone with an empty build folder
+     - releases 1.0, 1.1 and 1.3 built again to the same 6_final.odb byte for byte; --release: ctt_chan_1_3 SIGNOFF PASS, 32 passed; ctt_top_1_3 SIGNOFF PASS, 33 passed
+     - as release 1.3: ctt_chan +0.8, ctt_top +33.0; flat +24.7
+     - 0
+     - as release 1.3: ctt_chan +8.7 at FF; flat +6.3 at FF
+     - none
+     - as release 1.3
+     - as release 1.3

@@ -16,13 +16,13 @@ The specification is doc/plan.rst, the ports and registers doc/interface.rst, th
 | 1.1 | bf5a843 | `signoff run --record` of ctt_chan_1_1 and ctt_top_1_1 and every own check on the ECO stages' layouts (runs/release_1_1.rst) | EXPIRY_COUNT_N as a functional ECO on the routed top, spare cells in both levels, timing models with the derates inside |
 | 1.2 | be3d5c0 (make signoff's order fixed in 675593f) | one `make signoff CORES=8 SIGNOFF_RECORD=1` from a clean clone with an empty build folder: release 1.0 built again, 1.1's stages on it, and `signoff run --release` of ctt_chan_1_2 and ctt_top_1_2 (runs/release_1_2.rst) | the bench's five faults fixed (eco/1.2/tb.patch), the seed regression, sign-off seeds that each fail with one class's fix left out, hand-off views under views/ checked by `rebuilt`, each own check's bad input as a `fault`; layouts unchanged |
 | 1.3 | 083cd6d (records to 3bb5d6c) | `signoff run --record` and `signoff run --release` of ctt_chan_1_3 and ctt_top_1_3, and every own check, on the stages of flow/release_1_3.mk built step by step in this checkout from release 1.2's databases, which the stages of releases 1.0 and 1.1 built again from an empty build folder (runs/release_1_3.rst) | the quarantine counts from the tick of the expiry event (eco/1.3/rtl.patch) as a functional ECO on the partition, a directed quarantine test, flat timing of the partition-to-top clk_half paths at one period, idle power of the whole block |
-| 1.4 | 1fe1a7f | `signoff run --release` of ctt_chan_1_3 and ctt_top_1_3 in a checkout of 1fe1a7f on release 1.3's databases, and a CI dry run (runs/release_1_4.rst) | doc/plan.rst, Tags and records: the quarantine deadline stated from the tick that the expiry event carries, as release 1.3 builds it; design, layouts and views those of release 1.3 |
+| 1.4 | 1fe1a7f | one `make signoff CORES=8 SIGNOFF_RECORD=1` from a clean clone of 1fe1a7f with an empty build folder: releases 1.0, 1.1 and 1.3 built again (the same databases byte for byte), every own check, and `signoff run --release` of ctt_chan_1_3 and ctt_top_1_3; also their release runs on release 1.3's databases, and a CI dry run (runs/release_1_4.rst) | doc/plan.rst, Tags and records: the quarantine deadline stated from the tick that the expiry event carries, as release 1.3 builds it; design, layouts and views those of release 1.3 |
 
 A release's change never runs the flow again from synthesis. rtl/, tb/, the constraints and release 1.0's stage scripts keep their content, so make finds release 1.0's databases up to date or builds them again as they were, and release 1.1's RTL and bench changes are patches in eco/1.1 that make applies to a copy in build/1.1. Release 1.2's bench change is eco/1.2/tb.patch on top of those, in build/1.2, and release 1.3's RTL and bench changes are eco/1.3/rtl.patch and eco/1.3/tb.patch, in build/1.3. doc/plan.rst (Releases) describes the stages.
 
 ## Status
 
-**Release 1.4** is a document change: doc/plan.rst (Tags and records) now states the quarantine deadline from the tick that the expiry event carries, the update stage's tick or the next one where the tick steps at the end of that cycle, as release 1.3's matcher builds it. The design, its layouts, views and figures are release 1.3's, described below. ctt_chan_1_3 and ctt_top_1_3 pass `signoff run --release` on commit 1fe1a7f (runs/release_1_4.rst).
+**Release 1.4** is a document change: doc/plan.rst (Tags and records) now states the quarantine deadline from the tick that the expiry event carries, the update stage's tick or the next one where the tick steps at the end of that cycle, as release 1.3's matcher builds it. The design, its layouts, views and figures are release 1.3's, described below. One `make signoff` from an empty build folder on commit 1fe1a7f built every release's stages again, to the same databases byte for byte, and ctt_chan_1_3 and ctt_top_1_3 passed `signoff run --release` (runs/release_1_4.rst).
 
 **Release 1.3** changes the partition's RTL and layout and keeps the top's layout of release 1.1. An expired tag's quarantine now counts from the tick that its expiry event carries, so a held-up expiry no longer shortens it and a late completion is reported, never delivered. The change is a functional ECO on the routed partition of release 1.2: a 156-cell patch, proven against the new RTL's netlist, takes over the 17 nets of the old deadline sum, and 71 buffers feed it from the registers that it reads (runs/ctt_chan_eco_function.rst). The bench has a directed quarantine test that release 1.2's RTL fails. Flat timing now gives the partition-to-top clk_half paths one clk_half period, where it had given them two, and they pass with 958.8 ps to spare at SS. Idle power is measured for the whole block, the top included: 9.08% against 15%. ctt_chan_1_3 and ctt_top_1_3 are signed off with `signoff run --release` (runs/release_1_3.rst), and every own check passes. signoff/pending holds no item.
 
@@ -72,7 +72,7 @@ Nothing stands in signoff/pending. These weaknesses pass and are listed so that 
 - How late the expiries of an overloaded tick come is bounded by the bench's general expiry bound only, since the specification gives no bound for it.
 - The seed regression runs at sign-off's period and with Verilator's start values of seed 1 only.
 - Surviving mutants (runs/mutants.rst): ctt_chan 3, 12, 13, 21 (all) and 109 (control), 26 of 30 and 19 of 20; ctt_top 21 and 27, 28 of 30 and 20 of 20.
-- Release 1.3 was built and signed off step by step in one checkout, from an empty build folder for the stages of releases 1.0 and 1.1, not by one `make signoff`: scripts/signoff_all.sh has the 1.3 steps (595cd82) but has not run from an empty folder since release 1.2, whose run needed two steps by hand.
+- Release 1.3 was built and signed off step by step in one checkout. scripts/signoff_all.sh with release 1.3's steps first ran from an empty folder for release 1.4 (every step passed, 252.6 minutes, runs/release_1_4.rst); `make view-check` is not one of its steps and ran after it.
 - The top's sign-off judges its layout, which is release 1.1's, against release 1.0's with [frozen]; sign-off refuses a start that is the final layout itself.
 - Not run for release 1.3: power in shift mode. No spare cell was used: the patch needed 227 cells, more than a spare cluster holds.
 
@@ -84,7 +84,7 @@ The installed `signoff` command is the project's sign-off and is required. So ar
 
     bash .ci/run
 
-runs `make ci` (scripts/ci_checks.sh): it makes the sources of releases 1.1, 1.2 and 1.3 (build/1.1, build/1.2, build/1.3), then three groups side by side at pinned thread counts. The function group runs lock, design, bench, coverage and mutants of the top on release 1.3 (6 threads). The partition group runs the partition's lock, design and bench on release 1.3, release 1.0's bench on its own sources, then the partition through global placement and scan stitch with its floorplan checks and their self-test, the early constraint checks, and the proof of release 1.3's patch against the new RTL's netlist at the registers that read its nets, with its self-test, which must fail with the taken nets' polarity as synthesized (4 threads). The third group runs the four-state reset simulation and its self-test, the saturation test of EXPIRY_COUNT_N on ctt_regs and its self-test, the top's synthesis of release 1.1's RTL (which releases 1.2 and 1.3 keep) and its early constraint checks, the seed regression's self-test, which must fail release 1.1's bench on expiry seed 5, the class patches' self-test, and the quarantine test on release 1.2's RTL with release 1.3's bench, which must fail (2 threads). A dry run of commit 4df6893 in a clean clone with an empty HOME passed 18 of 18 steps in 12.5 minutes on 15 cores, beside a running sign-off; later commits change only documents, run records and runs/signoff.csv.
+runs `make ci` (scripts/ci_checks.sh): it makes the sources of releases 1.1, 1.2 and 1.3 (build/1.1, build/1.2, build/1.3), then three groups side by side at pinned thread counts. The function group runs lock, design, bench, coverage and mutants of the top on release 1.3 (6 threads). The partition group runs the partition's lock, design and bench on release 1.3, release 1.0's bench on its own sources, then the partition through global placement and scan stitch with its floorplan checks and their self-test, the early constraint checks, and the proof of release 1.3's patch against the new RTL's netlist at the registers that read its nets, with its self-test, which must fail with the taken nets' polarity as synthesized (4 threads). The third group runs the four-state reset simulation and its self-test, the saturation test of EXPIRY_COUNT_N on ctt_regs and its self-test, the top's synthesis of release 1.1's RTL (which releases 1.2 and 1.3 keep) and its early constraint checks, the seed regression's self-test, which must fail release 1.1's bench on expiry seed 5, the class patches' self-test, and the quarantine test on release 1.2's RTL with release 1.3's bench, which must fail (2 threads). A dry run of commit 1fe1a7f in a clean clone with an empty HOME passed 18 of 18 steps in 15.8 minutes on 15 cores, at lowered priority beside a running rebuild; later commits change only documents and run records.
 
 ## Build
 
@@ -100,7 +100,7 @@ runs `make ci` (scripts/ci_checks.sh): it makes the sources of releases 1.1, 1.2
 | make chan-1.1-spares, chan-1.1-final, chan-1.1-gds, chan-1.1-views | release 1.1 of the partition in build/ctt_chan_1_1: spare cells on release 1.0's routed partition, fill, GDS and views by release 1.0's stages |
 | make top-1.1-synth, top-1.1-function, top-1.1-spares, top-1.1-eco, top-1.1-final, top-1.1-gds | release 1.1 of the top in build/ctt_top_1_1: the new RTL through release 1.0's synthesis, the functional ECO on release 1.0's routed top (flow/ctt_top/eco_function.tcl with eco/1.1/ctt_regs_patch.v), spare cells, release 1.0's clock and hold ECO, slew repair and fill (flow/ctt_top/eco_final.tcl), and the block's GDS |
 | make expiry-saturation, expiry-saturation-selftest | EXPIRY_COUNT_N saturating on ctt_regs alone from a forced start value, and the same run against a wrong limit, where it must fail |
-| make signoff | release 1.0 from the checkout to GDS, release 1.1's and 1.3's stages on it, the checks below, the hand-off, and `signoff run --release` of release 1.3 at each level (about four and a half hours on 15 cores); SIGNOFF_RECORD=1 renews runs/signoff.csv |
+| make signoff | release 1.0 from the checkout to GDS, release 1.1's and 1.3's stages on it, the checks below, the hand-off, and `signoff run --release` of release 1.3 at each level (252.6 minutes on 15 cores for release 1.4, runs/release_1_4.rst); SIGNOFF_RECORD=1 renews runs/signoff.csv |
 | make flat-timing, clock-report, chan-clock-report | flat timing of the top with the four partitions, both modes at SS and FF; insertion, skew and crossing-register arrivals for the block and for the partition alone (spare flops, whose clock pins are tied, left out and counted) |
 | make idle-power, scan-shift, cell-share, floorplan-figures, reset-x | idle power against the workload's, a shift through every chain, the SLVT share, utilization and channel widths, the four-state reset simulation |
 | make handoff, handoff-chan | after make signoff: the block's and the partition's GDS, LEF abstracts, timing models (a max and a min library) in both modes at SS, TT and FF, netlists, SPEF, DEF and constraints of release 1.3 (the partition's 1.3 layout, the top's of release 1.1) in build/handoff, with a manifest (doc/integration.rst); handoff-chan makes the partition's views alone |
