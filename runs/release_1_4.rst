@@ -6,7 +6,7 @@ Release 1.4 changes one paragraph of the specification and nothing of the design
 Sign-off on commit 1fe1a7f
 --------------------------
 
-Release runs in a checkout of commit 1fe1a7f, on the databases that the previous session built for commit 4df6893 (build/ kept), with HOME empty and only FLOW_HOME, PDK_ROOT, PYTHON_EXE and TMPDIR set, at 6 threads. A full rebuild from an empty build folder ran beside them (below).
+Release runs in a checkout of commit 1fe1a7f, on the databases built for commit 4df6893 and kept in build/, with HOME empty and only FLOW_HOME, PDK_ROOT, PYTHON_EXE and TMPDIR set, at 6 threads. A full rebuild from an empty build folder ran beside them (below).
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +81,7 @@ It passed every step, in 252.6 minutes, and printed:
      - 497
      - passed: 64 classes, every one within 0.5 ps of flat timing
 
-The rebuild gave the same layouts as the databases of commit 4df6893 that the previous session built step by step. These comparisons were run:
+The rebuild gave the same layouts as the databases of commit 4df6893, built step by step for release 1.3. These comparisons were run:
 
 - 6_final.odb of release 1.0's partition and top, of release 1.1's partition and top, and of release 1.3's partition: equal byte for byte (md5sum).
 - final.v of release 1.3's partition: equal byte for byte. Its 6_final.spef differs only in the *DATE line.
